@@ -1,0 +1,252 @@
+Chancel-PYR design specification
+================================
+
+Chancel-PYR is the multi-frame HDR and noise-reduction engine of the camera subsystem. It is built in
+ASAP7 for a 943 ps core clock (1.06 GHz) at the slow corner (SS, 0.63 V, 100 C). Twelve identical
+tiles, ``pyr_tile``, each own a 32x32 region of the super-block and are hardened once. The top level,
+``chancel_pyr``, holds the sixteen banks, the crossbar, the level sequencer, the stall decision, the
+broadcast root, the input and output units and the register ring. What is seen at the ports is given
+in the interface specification; this document describes how the design produces it.
+
+Parameters
+----------
+
+``pyr_pkg`` holds every width and the sizing parameter ``LANES``, the pixels a tile produces in a
+cycle. The tile is instantiated with no parameter override.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - function
+   * - input unit
+     - top
+     - registers ``in_data``, checks the header, queues the beat and passes it to its tile over the
+       input broadcast when the tile has a credit
+   * - broadcast root
+     - top
+     - one register stage feeding every tile: command, frame gain, the level's table and shift, halo
+       words and input beats
+   * - level sequencer
+     - top
+     - steps all tiles through the passes together and waits for every tile's ``done`` and an idle
+       crossbar between passes
+   * - crossbar
+     - top
+     - four group crossbars, each joining three tile ports and the output port to four banks
+   * - stall decision
+     - top
+     - one register holding the OR of the banks' conflict and backlog flags
+   * - output unit
+     - top
+     - reads level-3 words for the halo exchange and the result in raster order; lowest priority
+   * - register ring
+     - top
+     - ring node and configuration registers on ``ring_clk``, and the copy into ``clk``
+   * - window and decoder
+     - tile
+     - a two-beat window of the tile's stream, decoding ``LANES`` pixels a cycle
+   * - gain
+     - tile
+     - p g, rounded and clamped
+   * - row engine
+     - tile
+     - reduce, expand, Laplacian, blend and reconstruct, one level a pass
+   * - halo
+     - tile
+     - the 20 level-3 pixels around the tile, taken from the broadcast
+
+Memories, clock gates and synchronizers stand behind the wrappers ``pyr_bank``, ``pyr_icg`` and
+``pyr_sync``.
+
+Memory map
+----------
+
+Tile t belongs to group g = t div 3 at slot s = t mod 3. Group g owns banks 4g to 4g + 3, each a
+``fakeram_256x128`` of 256 words of eight 16-bit pixels. A tile word address a, from 0 to 339, maps to
+bank (a + s) mod 4 of its group at word 85s + (a div 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - level 0
+     - level 1
+     - level 2
+     - level 3
+   * - frame pyramid G
+     - 0 to 127
+     - 128 to 159
+     - 160 to 167
+     - 168 to 169
+   * - accumulator A
+     - 170 to 297
+     - 298 to 329
+     - 330 to 337
+     - 338 to 339
+
+Row y of a level of size N starts at word (N / 8) y for levels 0 to 2, and pixel 8k + j of the row is
+lane j of word k. Level 3 word w holds rows 2w and 2w + 1, the first in lanes 0 to 3 and the second
+in lanes 4 to 7. Lane j is bits 16j + 15 to 16j of the word.
+
+Passes
+------
+
+The sequencer sends one command to all tiles at once and waits until every tile has raised ``done``
+and the crossbar is idle (no request in a tile-side register or queue, no read in flight and no read
+data waiting). A super-block of F frames runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - command
+     - work in each tile
+   * - decode
+     - ``DECODE``
+     - decode 64 blocks, apply the frame's gain and write G0
+   * - reduce 0
+     - ``REDUCE`` 0
+     - G0 to G1
+   * - wait
+     -
+     - in frame 0 only, until the output unit has read the previous result
+   * - blend 0
+     - ``BLEND`` 0
+     - L0 = G0 - E(G1), blend into A0 (load in frame 0)
+   * - reduce 1, blend 1
+     - ``REDUCE`` 1, ``BLEND`` 1
+     - G1 to G2, then L1 into A1
+   * - reduce 2
+     - ``REDUCE`` 2
+     - G2 to G3
+   * - halo
+     - (output unit)
+     - the output unit reads the 24 G3 words and the broadcast root sends them to every tile
+   * - blend 2, blend 3
+     - ``BLEND`` 2, ``BLEND`` 3
+     - L2 with the halo into A2, then G3 into A3
+
+After frame F - 1 the collapse runs: a halo pass on A3, then ``RECON`` 2, 1 and 0. The output unit then
+streams A0, and the sequencer returns to wait for the next super-block, whose decode and reduce can
+start while the output runs.
+
+Tile ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock; the top's synchronized core reset, applied synchronously
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - test controls; ``scan_en`` is the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - the tile's four chains; stitched in layout
+   * - ``tile_id``
+     - in
+     - 4
+     - tied at the top
+   * - ``stall``
+     - in
+     - 1
+     - the stall decision, registered in the tile's stall register
+   * - ``bc_cmd_valid``, ``bc_cmd``
+     - in
+     - 1, 8
+     - command: bits 3:0 op, 5:4 level, 6 first frame
+   * - ``bc_gain``
+     - in
+     - 12
+     - gain of the frame being decoded
+   * - ``bc_weights``, ``bc_shift``
+     - in
+     - 128, 4
+     - the table and shift of the command's level; entry i in bits 8i + 7 to 8i
+   * - ``bc_halo_valid``, ``bc_halo_index``, ``bc_halo_data``
+     - in
+     - 1, 5, 128
+     - a level-3 word: index 2u + w is word w of tile u
+   * - ``bc_beat_valid``, ``bc_beat_data``
+     - in
+     - 1, 256
+     - an input beat, taken by the tile its header names
+   * - ``beat_credit``
+     - out
+     - 1
+     - one enabled cycle for each beat that leaves the tile's window
+   * - ``done``
+     - out
+     - 1
+     - low from a command until its pass has issued its last request
+   * - ``req_valid``, ``req_write``, ``req_addr``, ``req_wdata``
+     - out
+     - 1, 1, 9, 128
+     - one bank request a cycle
+   * - ``rsp_valid``, ``rsp_data``
+     - in
+     - 1, 128
+     - read data, in request order
+
+Command ops are 0 ``NOP``, 1 ``DECODE``, 2 ``REDUCE``, 3 ``BLEND``, 4 ``RECON`` and 5 ``ABORT``.
+``ABORT`` empties the window and returns the tile to idle; read data that arrives while the tile is
+idle is dropped. A tile never has more than four reads outstanding.
+
+Stall
+-----
+
+Every request passes from the tile's output register (O) to a tile-side register at the top (T) and
+then into a four-entry queue on the bank side (Q), whose head is the bank-side request register. In
+each cycle each bank's arbiter grants one request: the lowest slot among the tile queues' heads, or
+the output port's head if no tile requests that bank. A bank raises its conflict flag when two or more
+tile heads request it. The stall decision register D takes, at the next edge, the OR of the sixteen
+conflict flags and of a backlog flag for every tile queue holding two or more entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - action
+   * - n
+     - the queue heads hold the requests; each bank grants one and flags a conflict
+   * - n + 1
+     - D holds the decision
+   * - n + 2
+     - every tile's stall register S, and the top's copies of it, hold the decision
+   * - n + 3
+     - the clock gates, enabled by not S, stop the tiles and the top's tile-facing registers
+
+The tiles, the sequencer, the broadcast root, the input broadcast register, the credit counters and
+the T registers form the frozen domain: they are clocked through ``pyr_icg`` gates whose enable is
+low while S is high, so all of them miss the same edges. A T register is pushed into its queue once,
+at the edge after it was loaded. Queues keep being served while the stall is held, one request a bank
+a cycle in slot order. D falls when no bank conflicts and no queue holds two entries, and the release
+takes the same three cycles. A queue receives at most three requests after its head loses, so four
+entries are enough. Read data goes from the bank through a return register into a four-entry return
+queue for each port, whose head is the tile's ``rsp_data``; it is popped at the frozen domain's
+enabled edges.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` enters at the inner corner of the L. ``ring_clk`` serves only the ring node and registers.
+Each reset passes through a two-flop synchronizer with asynchronous clear (``pyr_sync``), whose
+output resets the logic synchronously and is bypassed by ``test_mode``. Every pipeline flop sits
+behind a ``pyr_icg`` clock gate whose test enable is ``scan_en``. Scan is full: flops become scan flops
+after the floorplan and chains are stitched by placement, each chain in one clock domain, with no
+chain ending on a synchronizer's first stage. A tile has four chains; the top's chains 0 to 15 each
+join three tile chains and part of the top's own ``clk`` flops, and chain 16 holds the ring's flops.
