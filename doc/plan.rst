@@ -112,9 +112,6 @@ data waiting). A super-block of F frames runs:
    * - reduce 0
      - ``REDUCE`` 0
      - G0 to G1
-   * - wait
-     -
-     - in frame 0 only, until the output unit has read the previous result
    * - blend 0
      - ``BLEND`` 0
      - L0 = G0 - E(G1), blend into A0 (load in frame 0)
@@ -132,8 +129,9 @@ data waiting). A super-block of F frames runs:
      - L2 with the halo into A2, then G3 into A3
 
 After frame F - 1 the collapse runs: a halo pass on A3, then ``RECON`` 2, 1 and 0. The output unit then
-streams A0, and the sequencer returns to wait for the next super-block, whose decode and reduce can
-start while the output runs.
+streams A0. The input unit holds ``in_ready`` low from the last beats of the super-block until the output
+unit has read the last word of A0, so the next super-block never writes an accumulator word that is
+still to be read, and no frame interval contains output time.
 
 Tile ports
 ----------

@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working concrete cases
+through it. A second reading of the plan added cases S1 to S6. Each finding below gives the failing
+case, its severity, the fix in the specification and the test or run that covers it. Bench runs are
+named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With a free input order, a tile sent whole blocks the others behind its two-beat window, and one
+       flat tile among incompressible ones fills its window and holds the stream, so the stall margin
+       falls from 386 to about 100 cycles.
+     - serious
+     - The stated order is by the first block index a beat carries, tiles in index order on a tie.
+       Other orders decode correctly but more slowly.
+     - ``workload`` (one flat tile among incompressible ones, first-block order, ``frame_cycles``);
+       ``tile_order`` (output checked only)
+   * - R2
+     - The collapse expanded the coarsest level with the neighbours' halo while the build mirrored it, so
+       two identical frames with a seam came out about 137 instead of 100 next to the seam.
+     - serious
+     - The level-3 halo is exchanged in every frame and in the collapse, with one border rule for both.
+     - model test of the identity case; ``identity``
+   * - R3
+     - The super-block tail was missing from the budget: two frames took about 6,060 cycles.
+     - serious
+     - The target is the interval between consecutive frames of one super-block; the tail is a figure
+       of its own.
+     - ``workload`` and ``backtoback`` print ``frame_cycles`` and ``superblock_tail_cycles``
+   * - R4
+     - At ``LANES`` = 3 decode stays input-bound at 660 cycles, so a frame needs about 1,448 cycles
+       against 1,400.
+     - serious
+     - ``LANES`` is chosen from 1 and 2 by cell count, and 3 only with a measured cycle figure.
+     - the lane record of the first synthesis; ``workload`` at the chosen value
+   * - R5
+     - ``ring_in`` had no ready, so a ring reset alone in mid-traffic lost every word offered during it
+       and for two cycles after.
+     - serious
+     - ``ring_in_ready`` and ``ring_out_ready`` were added; ``ring_in_ready`` comes from a register gated
+       by the asynchronously asserted ring reset.
+     - ``ring_reset`` (reset in mid-traffic, a write in the first ``ring_clk`` cycle after release)
+   * - R6
+     - ASAP7's scan flops have no reset pin, so control flops reset synchronously would still show
+       ``in_ready`` high at the first edge after ``rst_n`` falls, and a beat would be lost.
+     - serious
+     - Logic is reset synchronously from the synchronizer output; the synchronizer keeps its
+       asynchronous clear, stays off the chains and is bypassed in ``test_mode``; the ready and valid
+       outputs are gated by the synchronizer output.
+     - ``core_reset`` (a beat offered at the edge where ``rst_n`` falls); the four-state reset
+       simulation; the scan shift simulation
+   * - R7
+     - After a core reset alone the core's configuration returned to reset values while the ring kept
+       the written ones.
+     - minor
+     - The core requests a fresh copy after a reset and keeps ``in_ready`` low until it has it.
+     - ``core_reset`` (a beat in the first cycle ``in_ready`` rises, with non-default gains)
+   * - R8
+     - Read literally, the stall held bank writes from cycle n + 1 and never served a losing write.
+     - minor
+     - The stall stops new requests only; queued requests, writes included, are served while it is
+       held.
+     - crossbar model check (a losing write); ``conflicts``
+   * - R9
+     - Straight-line wire lengths understated the far tile's distance, about 370 um Manhattan, and a
+       conflict path through a far arbiter, about 550 um.
+     - minor
+     - The bank-side queue heads hold cycle n, so the conflict path stays within the bank block, and
+       the decision register sits at its centre.
+     - placed trial: the conflict, stall and broadcast paths at SS
+   * - R10
+     - Sizing the tile from the synthesized area ignored scan substitution, which raises 58% to about
+       64%.
+     - minor
+     - The tile core is sized from the area after scan substitution.
+     - the floorplan check of starting utilization
+   * - S1
+     - The stall froze the tiles but not the top-level registers that feed them, so a broadcast halo
+       word, an input beat or a credit pulse on a frozen edge was lost or counted several times.
+     - serious
+     - The sequencer, the broadcast root, the input broadcast register, the credit counters and the
+       tile-side request registers are clocked through gates enabled by the top's copies of the tile
+       stall register, so they miss exactly the tiles' edges.
+     - crossbar model check (a tile-side register pushed once); ``conflicts``; ``workload``
+   * - S2
+     - The header marked only a frame's first and last beats, so after a core reset in mid-traffic the
+       core could take the last frame of one super-block as the first of the next.
+     - serious
+     - A ``start`` bit marks the first frame's first beats; after a reset or a stream error beats are
+       discarded until tile 0's ``first`` beat with ``start`` set.
+     - ``core_reset``; ``malformed``
+   * - S3
+     - With the output overlapping the next super-block, frame 0's level-0 blend waited for the output,
+       and the interval from frame 0 to frame 1 came to about 2,078 cycles, leaving 22 for stalls.
+     - serious
+     - ``in_ready`` stays low from the last beats of a super-block until the output unit has read the
+       last result word, so no frame interval contains output time; the tail is reported on its own.
+     - ``workload`` and ``backtoback`` (``frame_cycles``, ``superblock_tail_cycles``); ``backpressure``
+   * - S4
+     - The two-entry skid buffer counted two cycles of further issue but not the requests already in
+       the tile's output register and the tile-side register, so a losing write could be dropped.
+     - serious
+     - The bank-side queue has four entries: the losing head and the three requests pushed from the
+       tile-side register before the freeze. The model holds both register stages.
+     - crossbar model check (queue overflow); ``conflicts``
+   * - S5
+     - The noise table's index was not defined, so software and hardware could fill and read it by
+       different rules.
+     - serious
+     - The index is min(15, abs(L - A) >> ``SHIFT[k]``), with a shift register for each level.
+     - model tests of the blend; ``workload`` and ``extremes`` with non-default tables and shifts
+   * - S6
+     - The predictor for column 0 of block rows 1 to 3 was not defined.
+     - serious
+     - Column 0 of rows 1 to 3 is predicted from the pixel above; the interface specification gives a
+       worked block with its bits.
+     - model test of the worked block; every bench run
