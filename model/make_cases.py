@@ -161,19 +161,28 @@ def extremes():
     rng = np.random.default_rng(303)
     parts = []
 
-    # noise at the largest gain against blocks of 4095 and 0
-    bright = flat_blocks(rng)
-    inverted = pm.PIXEL_MAX - bright
-    weight = [[0] * 16, [255] * 16, [255] * 16, [255] * 16]
-    settings = config(2, [0xfff, 0xfff], [0, 15, 15, 0], weight)
-    parts.append(Part([bright, inverted], settings))
+    # frame 0 has single pixels against a flat field and frame 1 flat blocks of the other value
+    # in the same places, bright field first in the left half and dark field first in the right
+    # half, so that level 1 saturates in the collapse and shows through level 0
+    spots = np.zeros((ROWS, COLUMNS), dtype=np.int64)
+    spots[:, :COLUMNS // 2] = pm.PIXEL_MAX
+    patches = pm.PIXEL_MAX - spots
+    for by in range(ROWS // 4):
+        for bx in range(COLUMNS // 4):
+            if rng.random() < 0.3:
+                row, column = 4 * by + rng.integers(4), 4 * bx + rng.integers(4)
+                spots[row, column] = pm.PIXEL_MAX - spots[row, column]
+                patches[4 * by:4 * by + 4, 4 * bx:4 * bx + 4] = pm.PIXEL_MAX - patches[4 * by, 4 * bx]
+    weight = [[0] * 16, [255] * 16, [255] * 16, [0] * 16]
+    settings = config(2, [0xfff, 0xfff], [0, 15, 0, 15], weight)
+    parts.append(Part([spots, patches], settings))
 
-    noise = noise_image(rng)
-    weight = [[255] * 16, [0] * 16, falling_table(255, 17), [0] * 8 + [255] * 8]
-    settings = config(2, [0xfff, 0x000], [15, 0, 0, 15], weight)
+    # noise at gains 0 and 0xfff, with wrapped, wide, padded and short tile streams
+    weight = [[255] + [16] * 15, [16] + [0] * 15, [16] * 16, [16] + [255] * 15]
+    settings = config(2, [0x000, 0xfff], [0, 15, 0, 15], weight)
     options = {0: {"wrap": {1, 2}, "extra": {3: 2}},
                1: {"min_width": {4: [15] * 64, 6: [14] * 64}, "drop": {9: 1}}}
-    parts.append(Part([noise, flat_blocks(rng)], settings, options=options))
+    parts.append(Part([noise_image(rng), noise_image(rng)], settings, options=options))
     return parts
 
 
