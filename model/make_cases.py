@@ -237,14 +237,10 @@ def insert_after(position, beat):
     return edit
 
 
-def header_of(beat):
-    return pm.beat_header(beat)
-
-
 def find_beat(beats, tile, first=None, occurrence=0):
     found = 0
     for number, beat in enumerate(beats):
-        header = header_of(beat)
+        header = pm.beat_header(beat)
         if header[0] == tile and (first is None or header[1] == first):
             if found == occurrence:
                 return number

@@ -81,8 +81,6 @@ def make_beat(tile, first, last, start, payload):
 
 
 class FrameBeats:
-    """Beats of one tile's share of a frame, with the block index of each beat."""
-
     def __init__(self, tile, stream, frame, extra=0, drop=0):
         count = stream.beat_count() + extra - drop
         self.tile = tile

@@ -15,15 +15,11 @@ MAX_FRAMES = 8
 TABLE_ENTRIES = 16
 
 # register addresses
-ID = 0x00
 FRAMES = 0x01
 COMMIT = 0x02
-STATUS = 0x03
 GAIN = 0x08
 SHIFT = 0x10
 WEIGHT = 0x40
-
-ENGINE_ID = 0x5059
 
 
 def sat16(values):
@@ -68,20 +64,6 @@ class Registers:
         elif WEIGHT <= address < WEIGHT + LEVELS * TABLE_ENTRIES:
             level, index = divmod(address - WEIGHT, TABLE_ENTRIES)
             self.weight[level][index] = data & 0xff
-
-    def read(self, address):
-        if address == ID:
-            return ENGINE_ID
-        if address == FRAMES:
-            return self.frames
-        if GAIN <= address < GAIN + MAX_FRAMES:
-            return self.gain[address - GAIN]
-        if SHIFT <= address < SHIFT + LEVELS:
-            return self.shift[address - SHIFT]
-        if WEIGHT <= address < WEIGHT + LEVELS * TABLE_ENTRIES:
-            level, index = divmod(address - WEIGHT, TABLE_ENTRIES)
-            return self.weight[level][index]
-        return 0
 
     def copy(self):
         return Config(self.frames + 1, self.gain, self.shift, self.weight)

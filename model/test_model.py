@@ -132,6 +132,67 @@ class Arithmetic(unittest.TestCase):
         self.assertEqual(pm.collapse(constant_levels([-32767, 30000, 10000, 0]))[0][0, 0], 0)
 
 
+def scalar_reduce(level):
+    size = len(level)
+    kernel = [1, 4, 6, 4, 1]
+
+    def g(y, x):
+        return int(level[pm.mirror(y, size)][pm.mirror(x, size)])
+
+    def v(y, x):
+        return (sum(kernel[n] * g(2 * y + n - 2, x) for n in range(5)) + 8) >> 4
+
+    return [[(sum(kernel[n] * v(y, pm.mirror(2 * x + n - 2, size)) for n in range(5)) + 8) >> 4
+             for x in range(size // 2)] for y in range(size // 2)]
+
+
+def scalar_expand(read, size):
+    # read(j, i) gives the coarse level at rows and columns -1 to size
+    def u(y, x):
+        j = y // 2
+        if y % 2 == 0:
+            return (read(j - 1, x) + 6 * read(j, x) + read(j + 1, x) + 4) >> 3
+        return (read(j, x) + read(j + 1, x) + 1) >> 1
+
+    def e(y, x):
+        i = x // 2
+        if x % 2 == 0:
+            return (u(y, i - 1) + 6 * u(y, i) + u(y, i + 1) + 4) >> 3
+        return (u(y, i) + u(y, i + 1) + 1) >> 1
+
+    return [[e(y, x) for x in range(2 * size)] for y in range(2 * size)]
+
+
+class ScalarCrossCheck(unittest.TestCase):
+    def test_reduce(self):
+        rng = np.random.default_rng(7)
+        for size in (32, 16, 8):
+            level = rng.integers(0, 32768, (size, size))
+            self.assertEqual(pm.reduce(level).tolist(), scalar_reduce(level.tolist()))
+
+    def test_expand_mirror(self):
+        rng = np.random.default_rng(8)
+        for size in (16, 8):
+            level = rng.integers(-32768, 32768, (size, size))
+
+            def read(j, i):
+                return int(level[pm.mirror(j, size)][pm.mirror(i, size)])
+
+            self.assertEqual(pm.expand(pm.extend_mirror(level)).tolist(), scalar_expand(read, size))
+
+    def test_expand_superblock(self):
+        rng = np.random.default_rng(9)
+        levels = [rng.integers(-32768, 32768, (4, 4)) for _ in range(pm.TILES)]
+        for tile in range(pm.TILES):
+
+            def read(j, i):
+                row = pm.mirror(4 * (tile // 4) + j, 12)
+                column = pm.mirror(4 * (tile % 4) + i, 16)
+                return int(levels[4 * (row // 4) + column // 4][row % 4][column % 4])
+
+            self.assertEqual(pm.expand_level(levels, tile, 3).tolist(), scalar_expand(read, 4))
+
+
 class Identity(unittest.TestCase):
     def test_identical_frames_return_the_frame(self):
         part = make_cases.identity()[0]
@@ -180,6 +241,18 @@ class StreamErrors(unittest.TestCase):
         position = make_cases.find_beat(self.beats, 0, first=1, occurrence=1)
         set_late = self.beats[:position] + [self.beats[position] | 1 << 6] + self.beats[position + 1:]
         self.assertEqual(self.outcome(set_late), ["abandoned"])
+
+    def test_frame_beyond_count(self):
+        position = make_cases.find_beat(self.beats, 5, first=1, occurrence=1)
+        end = len(self.beats)
+        for number in range(position, len(self.beats)):
+            if pm.beat_header(self.beats[number])[0] == 5 and pm.beat_header(self.beats[number])[2]:
+                end = number + 1
+                break
+        third = self.beats[position:end]
+        superblock = pm.run(self.beats[:-1] + third + self.beats[-1:], self.configs)[0]
+        self.assertEqual(superblock.outcome, "abandoned")
+        self.assertEqual(superblock.error, "frame beyond the super-block's count")
 
     def test_discarding_until_start(self):
         bad = pe.make_beat(13, 1, 0, 1, 0)
