@@ -29,4 +29,166 @@ module pyr_tile
   input  logic [WORD_BITS-1:0] rsp_data
 );
 
+  // chains are stitched in layout
+  assign scan_out = '0;
+
+  // stall register and the tile clock
+  logic stall_q;
+  logic run;
+  logic tile_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall_q <= 1'b0;
+    end else begin
+      stall_q <= stall;
+    end
+  end
+
+  assign run = !stall_q;
+
+  pyr_icg u_icg (
+    .clk(clk),
+    .enable(run),
+    .test_enable(scan_en),
+    .gated_clk(tile_clk)
+  );
+
+  // decode unit
+  logic decode_start;
+  logic decode_abort;
+  logic [GAIN_BITS-1:0] decode_gain;
+  logic decode_valid;
+  logic [6:0] decode_addr;
+  logic [WORD_BITS-1:0] decode_data;
+  logic decode_busy;
+
+  pyr_decode_unit u_decode (
+    .clk(tile_clk),
+    .rst_n(rst_n),
+    .tile_id(tile_id),
+    .beat_valid(bc_beat_valid),
+    .beat_data(bc_beat_data),
+    .beat_credit(beat_credit),
+    .start(decode_start),
+    .abort(decode_abort),
+    .gain(decode_gain),
+    .wr_valid(decode_valid),
+    .wr_addr(decode_addr),
+    .wr_data(decode_data),
+    .busy(decode_busy)
+  );
+
+  // control and bank port
+  logic store_write;
+  logic [4:0] store_index;
+  logic [1:0] level;
+  logic recon;
+  logic first;
+  logic step_fire;
+  logic row_fire;
+  logic [5:0] step_row;
+  logic [1:0] step_word;
+  logic [2:0] step_group;
+  logic [1:0] ring;
+  logic out_word;
+  logic [2:0] out_group;
+  logic [LANES*PIXEL_BITS-1:0] reduce_lanes;
+  logic [LANES*PIXEL_BITS-1:0] expand_lanes;
+
+  pyr_tile_control u_control (
+    .clk(tile_clk),
+    .rst_n(rst_n),
+    .cmd_valid(bc_cmd_valid),
+    .cmd(bc_cmd),
+    .cmd_gain(bc_gain),
+    .done(done),
+    .decode_start(decode_start),
+    .decode_abort(decode_abort),
+    .decode_gain(decode_gain),
+    .decode_valid(decode_valid),
+    .decode_addr(decode_addr),
+    .decode_data(decode_data),
+    .decode_busy(decode_busy),
+    .rsp_valid(rsp_valid),
+    .store_write(store_write),
+    .store_index(store_index),
+    .level(level),
+    .recon(recon),
+    .first(first),
+    .step_fire(step_fire),
+    .row_fire(row_fire),
+    .step_row(step_row),
+    .step_word(step_word),
+    .step_group(step_group),
+    .ring(ring),
+    .out_word(out_word),
+    .out_group(out_group),
+    .reduce_lanes(reduce_lanes),
+    .expand_lanes(expand_lanes),
+    .req_valid(req_valid),
+    .req_write(req_write),
+    .req_addr(req_addr),
+    .req_wdata(req_wdata)
+  );
+
+  // source words
+  logic [20*WORD_BITS-1:0] store;
+
+  pyr_tile_store u_store (
+    .clk(clk),
+    .run(run),
+    .scan_en(scan_en),
+    .write(store_write),
+    .index(store_index),
+    .data(rsp_data),
+    .words(store)
+  );
+
+  // level-3 neighbourhood
+  logic [36*PIXEL_BITS-1:0] halo;
+
+  pyr_tile_halo u_halo (
+    .clk(clk),
+    .run(run),
+    .scan_en(scan_en),
+    .tile_id(tile_id),
+    .halo_valid(bc_halo_valid),
+    .halo_index(bc_halo_index),
+    .halo_data(bc_halo_data),
+    .image(halo)
+  );
+
+  // row engine
+  pyr_tile_reduce u_reduce (
+    .clk(clk),
+    .run(run),
+    .scan_en(scan_en),
+    .store(store),
+    .level(level),
+    .step_fire(row_fire),
+    .step_row(step_row),
+    .step_word(step_word),
+    .step_group(step_group),
+    .out_word(out_word),
+    .out_group(out_group),
+    .lanes(reduce_lanes)
+  );
+
+  pyr_tile_expand u_expand (
+    .clk(tile_clk),
+    .store(store),
+    .halo(halo),
+    .level(level),
+    .recon(recon),
+    .first(first),
+    .step_row(step_row),
+    .step_word(step_word),
+    .step_group(step_group),
+    .ring(ring),
+    .weights(bc_weights),
+    .shift(bc_shift),
+    .lanes(expand_lanes)
+  );
+
 endmodule

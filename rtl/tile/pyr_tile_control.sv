@@ -1,0 +1,653 @@
+module pyr_tile_control
+  import pyr_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic cmd_valid,
+  input  logic [CMD_BITS-1:0] cmd,
+  input  logic [GAIN_BITS-1:0] cmd_gain,
+  output logic done,
+  output logic decode_start,
+  output logic decode_abort,
+  output logic [GAIN_BITS-1:0] decode_gain,
+  input  logic decode_valid,
+  input  logic [6:0] decode_addr,
+  input  logic [WORD_BITS-1:0] decode_data,
+  input  logic decode_busy,
+  input  logic rsp_valid,
+  output logic store_write,
+  output logic [4:0] store_index,
+  output logic [1:0] level,
+  output logic recon,
+  output logic first,
+  output logic step_fire,
+  output logic row_fire,
+  output logic [5:0] step_row,
+  output logic [1:0] step_word,
+  output logic [2:0] step_group,
+  output logic [1:0] ring,
+  output logic out_word,
+  output logic [2:0] out_group,
+  input  logic [LANES*PIXEL_BITS-1:0] reduce_lanes,
+  input  logic [LANES*PIXEL_BITS-1:0] expand_lanes,
+  output logic req_valid,
+  output logic req_write,
+  output logic [TILE_ADDR_BITS-1:0] req_addr,
+  output logic [WORD_BITS-1:0] req_wdata
+);
+
+  localparam int WORD_STEPS = (WORD_PIXELS + LANES - 1) / LANES;
+  localparam int HALF_STEPS = (WORD_PIXELS / 2 + LANES - 1) / LANES;
+  localparam int STAGES = 4;
+
+  localparam logic [1:0] IDLE = 2'd0;
+  localparam logic [1:0] DECODE = 2'd1;
+  localparam logic [1:0] REDUCE = 2'd2;
+  localparam logic [1:0] EXPAND = 2'd3;
+
+  localparam logic [1:0] TAG_WINDOW = 2'd0;
+  localparam logic [1:0] TAG_FINE = 2'd1;
+  localparam logic [1:0] TAG_ACC = 2'd2;
+
+  function automatic logic [8:0] g_base(input logic [1:0] k);
+    case (k)
+      2'd0: return 9'(G0_BASE);
+      2'd1: return 9'(G1_BASE);
+      2'd2: return 9'(G2_BASE);
+      default: return 9'(G3_BASE);
+    endcase
+  endfunction
+
+  function automatic logic [8:0] a_base(input logic [1:0] k);
+    case (k)
+      2'd0: return 9'(A0_BASE);
+      2'd1: return 9'(A1_BASE);
+      2'd2: return 9'(A2_BASE);
+      default: return 9'(A3_BASE);
+    endcase
+  endfunction
+
+  logic [1:0] kind;
+  logic [1:0] level_q;
+  logic recon_q;
+  logic first_q;
+  logic ending;
+
+  assign level = level_q;
+  assign recon = recon_q;
+  assign first = first_q;
+
+  // command
+  logic [3:0] op;
+  logic [1:0] op_level;
+  logic abort;
+  logic take;
+  logic start_decode;
+  logic start_reduce;
+  logic start_expand;
+  logic start_pass;
+
+  assign op = cmd[3:0];
+  assign op_level = cmd[5:4];
+  assign abort = cmd_valid && op == OP_ABORT;
+  assign take = cmd_valid && !abort && kind == IDLE && !ending;
+  assign start_decode = take && op == OP_DECODE;
+  assign start_reduce = take && op == OP_REDUCE && op_level != 2'd3;
+  assign start_expand = take && (op == OP_BLEND || (op == OP_RECON && op_level != 2'd3));
+  assign start_pass = start_decode || start_reduce || start_expand;
+
+  // pass shape
+  logic reducing;
+  logic expanding;
+  logic [2:0] row_words;
+  logic [4:0] half_rows;
+  logic [5:0] fine_rows;
+  logic [7:0] fine_words;
+  logic has_coarse;
+  logic [4:0] coarse_rows;
+  logic [1:0] coarse_words;
+  logic [4:0] coarse_size;
+  logic out_three;
+  logic [2:0] out_groups_last;
+  logic out_words_last;
+  logic acc_stream;
+  logic [8:0] window_base;
+  logic [8:0] fine_base;
+  logic [8:0] acc_base;
+  logic [8:0] out_base;
+  logic [4:0] window_groups;
+  logic [1:0] window_words_last;
+
+  assign reducing = kind == REDUCE;
+  assign expanding = kind == EXPAND;
+
+  always_comb begin
+    row_words = (level_q == 2'd3) ? 3'd1 : 3'd4 >> level_q;
+    half_rows = 5'd16 >> level_q;
+    fine_rows = (level_q == 2'd3) ? 6'd2 : 6'd32 >> level_q;
+    fine_words = (level_q == 2'd3) ? 8'd2 : 8'd128 >> (2 * level_q);
+    has_coarse = level_q < 2'd2;
+    coarse_rows = (level_q == 2'd0) ? 5'd18 : 5'd10;
+    coarse_words = (level_q == 2'd0) ? 2'd2 : 2'd1;
+    coarse_size = (level_q == 2'd0) ? 5'd16 : 5'd8;
+    out_three = level_q == 2'd2;
+    out_groups_last = out_three ? 3'(HALF_STEPS - 1) : 3'(WORD_STEPS - 1);
+    out_words_last = level_q == 2'd0;
+    acc_stream = !recon_q && !first_q;
+    fine_base = recon_q ? a_base(level_q) : g_base(level_q);
+    acc_base = a_base(level_q);
+    out_base = g_base(level_q + 2'd1);
+
+    if (reducing) begin
+      window_base = g_base(level_q);
+      window_groups = half_rows;
+      window_words_last = 2'(row_words - 3'd1);
+    end else begin
+      window_base = recon_q ? a_base(level_q + 2'd1) : g_base(level_q + 2'd1);
+      window_groups = has_coarse ? coarse_rows : 5'd0;
+      window_words_last = 2'(coarse_words - 2'd1);
+    end
+  end
+
+  // reduce rows arrive in groups: rows 0 to 2, then the two rows each
+  // output row adds, then the last row alone
+  function automatic logic [1:0] group_rows_last(
+    input logic reduce_pass,
+    input logic [4:0] group,
+    input logic [4:0] groups
+  );
+    if (!reduce_pass) begin
+      return 2'd0;
+    end else if (group == 5'd0) begin
+      return 2'd2;
+    end else if (group == groups - 5'd1) begin
+      return 2'd0;
+    end
+    return 2'd1;
+  endfunction
+
+  function automatic logic [4:0] window_row(
+    input logic reduce_pass,
+    input logic [4:0] group,
+    input logic [1:0] row,
+    input logic [4:0] groups,
+    input logic [4:0] size
+  );
+    if (reduce_pass) begin
+      if (group == 5'd0) begin
+        return 5'(row);
+      end
+      return 5'(group * 5'd2 + 5'd1 + 5'(row));
+    end else if (group == 5'd0) begin
+      return 5'd1;
+    end else if (group == groups - 5'd1) begin
+      return size - 5'd2;
+    end
+    return group - 5'd1;
+  endfunction
+
+  // counters
+  logic [4:0] issue_group;
+  logic [1:0] issue_word;
+  logic [1:0] issue_row;
+  logic [4:0] arrive_group;
+  logic [1:0] arrive_word;
+  logic [1:0] arrive_row;
+  logic [7:0] fine_issued;
+  logic [7:0] fine_arrived;
+  logic [7:0] acc_issued;
+  logic [7:0] acc_arrived;
+  logic [5:0] cy;
+  logic [1:0] ck;
+  logic [2:0] cg;
+  logic [7:0] fc;
+  logic h_active;
+  logic [3:0] h_row;
+  logic h_word;
+  logic [2:0] h_group;
+
+  always_comb begin
+    case (level_q)
+      2'd0: fc = {cy, ck};
+      2'd1: fc = {1'b0, cy, ck[0]};
+      default: fc = {2'b00, cy};
+    endcase
+  end
+
+  assign step_row = cy;
+  assign step_word = ck;
+  assign step_group = cg;
+  assign ring = fc[1:0];
+  assign out_word = h_word;
+  assign out_group = h_group;
+
+  // horizontal pass position
+  logic h_last;
+  logic h_complete;
+  logic h_next_word;
+  logic [2:0] h_next_group;
+  logic [5:0] h_next_start;
+  logic [5:0] h_min_read;
+
+  always_comb begin
+    h_last = h_group == out_groups_last && h_word == out_words_last;
+    h_complete = h_active && h_group == out_groups_last && (!out_three || h_row[0]);
+
+    if (h_group == out_groups_last) begin
+      h_next_word = 1'b1;
+      h_next_group = 3'd0;
+    end else begin
+      h_next_word = h_word;
+      h_next_group = h_group + 3'd1;
+    end
+
+    h_next_start = 6'(h_next_word) * 6'd8 + 6'(h_next_group) * 6'(LANES);
+    h_min_read = (h_next_start == 6'd0) ? 6'd0 : h_next_start * 6'd2 - 6'd2;
+  end
+
+  // consumer step
+  logic step_last_group;
+  logic step_row_end;
+  logic [5:0] step_start;
+  logic window_ready;
+  logic lock_ok;
+  logic reduce_ok;
+  logic expand_ok;
+
+  always_comb begin
+    step_last_group = cg == 3'(WORD_STEPS - 1);
+    step_row_end = step_last_group && ck == 2'(row_words - 3'd1);
+    step_start = 6'(ck) * 6'd8 + 6'(cg) * 6'(LANES);
+
+    // a new vertical result must not overwrite a column that the
+    // horizontal pass on the previous row has still to read
+    lock_ok = !h_active || h_last || h_min_read > step_start + 6'(LANES - 1);
+    window_ready = 6'(arrive_group) > cy || (6'(arrive_group) == cy && arrive_word > ck);
+    reduce_ok = cy < 6'(half_rows) && window_ready && lock_ok && (!step_row_end || !h_active || h_last);
+
+    expand_ok = cy < fine_rows
+      && (!has_coarse || 6'(arrive_group) > 6'(cy[5:1]) + 6'd2)
+      && fine_arrived > fc
+      && (!acc_stream || acc_arrived > fc);
+
+    step_fire = !abort && ((reducing && reduce_ok) || (expanding && expand_ok));
+    row_fire = reducing && step_fire;
+  end
+
+  // expand pipeline tags
+  logic tag_valid [STAGES];
+  logic [7:0] tag_word [STAGES];
+  logic [2:0] tag_group [STAGES];
+  logic e_complete;
+
+  assign e_complete = expanding && tag_valid[STAGES-1] && tag_group[STAGES-1] == 3'(WORD_STEPS - 1);
+
+  // writes
+  logic write_now;
+  logic [8:0] write_addr;
+
+  always_comb begin
+    write_now = (reducing && h_complete) || e_complete;
+    if (reducing) begin
+      if (out_three) begin
+        write_addr = out_base + 9'(h_row[3:1]);
+      end else if (level_q == 2'd0) begin
+        write_addr = out_base + 9'({h_row, h_word});
+      end else begin
+        write_addr = out_base + 9'(h_row);
+      end
+    end else begin
+      write_addr = acc_base + 9'(tag_word[STAGES-1]);
+    end
+  end
+
+  // reads
+  logic [2:0] inflight;
+  logic [2:0] stale;
+  logic [1:0] tag_fifo [MAX_READS];
+  logic [2:0] tag_count;
+  logic window_ok;
+  logic fine_ok;
+  logic acc_ok;
+  logic read_ok;
+  logic issue_window;
+  logic issue_fine;
+  logic issue_acc;
+  logic issue;
+  logic [4:0] issue_window_row;
+  logic [8:0] read_addr;
+
+  always_comb begin
+    if (reducing) begin
+      window_ok = issue_group < window_groups
+        && (issue_group <= 5'd1 || cy >= 6'(issue_group)
+            || (cy == 6'(issue_group) - 6'd1 && ck > issue_word));
+    end else begin
+      window_ok = expanding && issue_group < window_groups
+        && (issue_group < 5'd3 || 7'(cy) + 7'd5 >= 7'(issue_group) * 7'd2);
+    end
+
+    fine_ok = expanding && fine_issued < fine_words && 9'(fine_issued) <= 9'(fc) + 9'd3;
+    acc_ok = expanding && acc_stream && acc_issued < fine_words && 9'(acc_issued) <= 9'(fc) + 9'd3;
+    read_ok = !abort && !write_now && 3'(inflight) < 3'(MAX_READS);
+
+    issue_window = read_ok && window_ok;
+    issue_fine = read_ok && !window_ok && fine_ok && (!acc_ok || fine_issued <= acc_issued);
+    issue_acc = read_ok && !window_ok && acc_ok && !issue_fine;
+    issue = issue_window || issue_fine || issue_acc;
+
+    issue_window_row = window_row(reducing, issue_group, issue_row, window_groups, coarse_size);
+    if (issue_window) begin
+      if (reducing) begin
+        read_addr = window_base + 9'(issue_window_row) * 9'(row_words) + 9'(issue_word);
+      end else begin
+        read_addr = window_base + 9'(issue_window_row) * 9'(coarse_words) + 9'(issue_word);
+      end
+    end else if (issue_fine) begin
+      read_addr = fine_base + 9'(fine_issued);
+    end else begin
+      read_addr = acc_base + 9'(acc_issued);
+    end
+  end
+
+  // responses
+  logic response;
+  logic live;
+  logic [1:0] head;
+  logic [4:0] arrive_window_row;
+
+  always_comb begin
+    response = rsp_valid && inflight != 3'd0;
+    live = response && stale == 3'd0 && tag_count != 3'd0 && !abort;
+    head = tag_fifo[0];
+    arrive_window_row = window_row(reducing, arrive_group, arrive_row, window_groups, coarse_size);
+
+    store_write = live;
+    case (head)
+      TAG_WINDOW: begin
+        if (reducing) begin
+          store_index = 5'(arrive_window_row % 5'd5) * 5'd4 + 5'(arrive_word);
+        end else begin
+          store_index = 5'(arrive_group % 5'd3) * 5'd4 + 5'(arrive_word);
+        end
+      end
+      TAG_FINE: store_index = 5'd12 + 5'(fine_arrived[1:0]);
+      default: store_index = 5'd16 + 5'(acc_arrived[1:0]);
+    endcase
+  end
+
+  // pass end
+  logic decode_watch;
+  logic decode_finish;
+  logic pass_end;
+
+  always_comb begin
+    pass_end = (reducing && h_active && h_last && h_row == 4'(half_rows - 5'd1))
+      || (e_complete && tag_word[STAGES-1] == fine_words - 8'd1)
+      || (kind == DECODE && decode_finish);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kind <= IDLE;
+      level_q <= 2'd0;
+      recon_q <= 1'b0;
+      first_q <= 1'b0;
+      ending <= 1'b0;
+      done <= 1'b1;
+      decode_start <= 1'b0;
+      decode_abort <= 1'b0;
+      decode_watch <= 1'b0;
+      decode_finish <= 1'b0;
+    end else begin
+      decode_start <= start_decode;
+      decode_abort <= abort;
+
+      if (abort) begin
+        kind <= IDLE;
+        ending <= 1'b1;
+        done <= 1'b0;
+      end else if (take) begin
+        done <= 1'b0;
+        level_q <= op_level;
+        recon_q <= op == OP_RECON;
+        first_q <= cmd[6];
+        if (start_decode) begin
+          kind <= DECODE;
+        end else if (start_reduce) begin
+          kind <= REDUCE;
+        end else if (start_expand) begin
+          kind <= EXPAND;
+        end else begin
+          ending <= 1'b1;
+        end
+      end else if (pass_end) begin
+        kind <= IDLE;
+        ending <= 1'b1;
+      end else if (ending) begin
+        ending <= 1'b0;
+        done <= 1'b1;
+      end
+
+      // the decode unit raises busy at the edge that takes start
+      if (abort || start_pass) begin
+        decode_watch <= 1'b0;
+        decode_finish <= 1'b0;
+      end else begin
+        decode_watch <= decode_watch || decode_start;
+        decode_finish <= kind == DECODE && decode_watch && !decode_busy;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_decode) begin
+      decode_gain <= cmd_gain;
+    end
+  end
+
+  // step counters
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort || start_pass) begin
+      cy <= 6'd0;
+      ck <= 2'd0;
+      cg <= 3'd0;
+      h_active <= 1'b0;
+      h_row <= 4'd0;
+      h_word <= 1'b0;
+      h_group <= 3'd0;
+    end else begin
+      if (step_fire) begin
+        if (!step_last_group) begin
+          cg <= cg + 3'd1;
+        end else begin
+          cg <= 3'd0;
+          if (ck != 2'(row_words - 3'd1)) begin
+            ck <= ck + 2'd1;
+          end else begin
+            ck <= 2'd0;
+            cy <= cy + 6'd1;
+          end
+        end
+      end
+
+      if (reducing && step_fire && step_row_end) begin
+        h_active <= 1'b1;
+        h_row <= cy[3:0];
+        h_word <= 1'b0;
+        h_group <= 3'd0;
+      end else if (h_active) begin
+        if (h_last) begin
+          h_active <= 1'b0;
+        end else begin
+          h_word <= h_next_word;
+          h_group <= h_next_group;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort || start_pass) begin
+      for (int s = 0; s < STAGES; s++) begin
+        tag_valid[s] <= 1'b0;
+      end
+    end else begin
+      tag_valid[0] <= expanding && step_fire;
+      for (int s = 1; s < STAGES; s++) begin
+        tag_valid[s] <= tag_valid[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_word[0] <= fc;
+    tag_group[0] <= cg;
+    for (int s = 1; s < STAGES; s++) begin
+      tag_word[s] <= tag_word[s-1];
+      tag_group[s] <= tag_group[s-1];
+    end
+  end
+
+  // read issue and arrival positions
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort || start_pass) begin
+      issue_group <= 5'd0;
+      issue_word <= 2'd0;
+      issue_row <= 2'd0;
+      arrive_group <= 5'd0;
+      arrive_word <= 2'd0;
+      arrive_row <= 2'd0;
+      fine_issued <= 8'd0;
+      fine_arrived <= 8'd0;
+      acc_issued <= 8'd0;
+      acc_arrived <= 8'd0;
+    end else begin
+      if (issue_window) begin
+        if (issue_row != group_rows_last(reducing, issue_group, window_groups)) begin
+          issue_row <= issue_row + 2'd1;
+        end else begin
+          issue_row <= 2'd0;
+          if (issue_word != window_words_last) begin
+            issue_word <= issue_word + 2'd1;
+          end else begin
+            issue_word <= 2'd0;
+            issue_group <= issue_group + 5'd1;
+          end
+        end
+      end
+      if (issue_fine) begin
+        fine_issued <= fine_issued + 8'd1;
+      end
+      if (issue_acc) begin
+        acc_issued <= acc_issued + 8'd1;
+      end
+
+      if (live && head == TAG_WINDOW) begin
+        if (arrive_row != group_rows_last(reducing, arrive_group, window_groups)) begin
+          arrive_row <= arrive_row + 2'd1;
+        end else begin
+          arrive_row <= 2'd0;
+          if (arrive_word != window_words_last) begin
+            arrive_word <= arrive_word + 2'd1;
+          end else begin
+            arrive_word <= 2'd0;
+            arrive_group <= arrive_group + 5'd1;
+          end
+        end
+      end
+      if (live && head == TAG_FINE) begin
+        fine_arrived <= fine_arrived + 8'd1;
+      end
+      if (live && head == TAG_ACC) begin
+        acc_arrived <= acc_arrived + 8'd1;
+      end
+    end
+  end
+
+  // outstanding reads; those issued before an abort are dropped on return
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inflight <= 3'd0;
+      stale <= 3'd0;
+      tag_count <= 3'd0;
+    end else begin
+      inflight <= inflight + 3'(issue) - 3'(response);
+      if (abort) begin
+        stale <= inflight - 3'(response);
+        tag_count <= 3'd0;
+      end else begin
+        if (response && stale != 3'd0) begin
+          stale <= stale - 3'd1;
+        end
+        tag_count <= tag_count + 3'(issue) - 3'(live);
+      end
+    end
+  end
+
+  logic [1:0] issue_tag;
+
+  assign issue_tag = issue_window ? TAG_WINDOW : (issue_fine ? TAG_FINE : TAG_ACC);
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < MAX_READS; e++) begin
+      if (live) begin
+        if (issue && 3'(e) == tag_count - 3'd1) begin
+          tag_fifo[e] <= issue_tag;
+        end else if (e < MAX_READS - 1) begin
+          tag_fifo[e] <= tag_fifo[e+1];
+        end
+      end else if (issue && 3'(e) == tag_count) begin
+        tag_fifo[e] <= issue_tag;
+      end
+    end
+  end
+
+  // bank port
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      req_valid <= 1'b0;
+      req_write <= 1'b0;
+      req_addr <= '0;
+    end else if (kind == DECODE && decode_valid) begin
+      req_valid <= 1'b1;
+      req_write <= 1'b1;
+      req_addr <= 9'(decode_addr);
+    end else if (write_now) begin
+      req_valid <= 1'b1;
+      req_write <= 1'b1;
+      req_addr <= write_addr;
+    end else if (issue) begin
+      req_valid <= 1'b1;
+      req_write <= 1'b0;
+      req_addr <= read_addr;
+    end else begin
+      req_valid <= 1'b0;
+    end
+  end
+
+  // write data is gathered in place, LANES pixels a step
+  for (genvar p = 0; p < WORD_PIXELS; p++) begin : g_wdata
+    localparam int GROUP = p / LANES;
+    localparam int LANE = p % LANES;
+    localparam int HALF_GROUP = (p % 4) / LANES;
+    localparam int HALF_LANE = (p % 4) % LANES;
+
+    always_ff @(posedge clk) begin
+      if (kind == DECODE && decode_valid) begin
+        req_wdata[p*PIXEL_BITS +: PIXEL_BITS] <= decode_data[p*PIXEL_BITS +: PIXEL_BITS];
+      end else if (reducing && h_active) begin
+        if (out_three) begin
+          if (h_row[0] == p / 4 && h_group == 3'(HALF_GROUP)) begin
+            req_wdata[p*PIXEL_BITS +: PIXEL_BITS] <= reduce_lanes[HALF_LANE*PIXEL_BITS +: PIXEL_BITS];
+          end
+        end else if (h_group == 3'(GROUP)) begin
+          req_wdata[p*PIXEL_BITS +: PIXEL_BITS] <= reduce_lanes[LANE*PIXEL_BITS +: PIXEL_BITS];
+        end
+      end else if (expanding && tag_valid[STAGES-1] && tag_group[STAGES-1] == 3'(GROUP)) begin
+        req_wdata[p*PIXEL_BITS +: PIXEL_BITS] <= expand_lanes[LANE*PIXEL_BITS +: PIXEL_BITS];
+      end
+    end
+  end
+
+endmodule
