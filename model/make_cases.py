@@ -41,10 +41,7 @@ def register_values(settings):
 def write_list(settings, previous=None):
     values = register_values(settings)
     old = register_values(previous) if previous else {}
-    writes = [(address, data) for address, data in sorted(values.items()) if old.get(address) != data]
-    if writes:
-        writes.append((pm.COMMIT, 0))
-    return writes
+    return [(address, data) for address, data in sorted(values.items()) if old.get(address) != data]
 
 
 # images

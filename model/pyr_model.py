@@ -16,7 +16,6 @@ TABLE_ENTRIES = 16
 
 # register addresses
 FRAMES = 0x01
-COMMIT = 0x02
 GAIN = 0x08
 SHIFT = 0x10
 WEIGHT = 0x40

@@ -26,7 +26,7 @@ WORKED_BITS = 0x7ca590000fa94a2a94a5064
 def small_superblock(seed=1, frames=2):
     rng = np.random.default_rng(seed)
     images = make_cases.moving_scenes(rng, [0x100] * frames, noise=2.0)
-    return pe.encode_superblock(images), {0: [(pm.FRAMES, frames - 1), (pm.COMMIT, 0)]}
+    return pe.encode_superblock(images), {0: [(pm.FRAMES, frames - 1)]}
 
 
 def constant_levels(values):
