@@ -67,11 +67,6 @@ def noise_image(rng):
     return rng.integers(0, pm.PIXEL_MAX + 1, (ROWS, COLUMNS))
 
 
-def flat_blocks(rng, values=(0, pm.PIXEL_MAX)):
-    blocks = rng.choice(values, (ROWS // 4, COLUMNS // 4))
-    return np.kron(blocks, np.ones((4, 4), dtype=np.int64))
-
-
 def tile_view(image, tile):
     row, column = 32 * (tile // 4), 32 * (tile % 4)
     return image[row:row + 32, column:column + 32]
