@@ -35,20 +35,17 @@ module pyr_decode_bits
   logic [3:0] width;
 
   // refill from the head beat
-  logic [CHUNKS*CHUNK-1:0] padded;
+  logic [8*CHUNK-1:0] padded;
   logic [CHUNK-1:0] chunk_bits;
   logic [7:0] chunk_length;
   logic feed;
-  logic [ACC-1:0] merged;
-  logic [7:0] merged_count;
 
-  assign padded = (CHUNKS * CHUNK)'(source_payload);
+  // eight chunks keep every index of the 3-bit counter in range
+  assign padded = (8 * CHUNK)'(source_payload);
   assign chunk_bits = padded[chunk*CHUNK+:CHUNK];
   assign chunk_length = (chunk == 3'(CHUNKS - 1)) ? 8'(LAST_CHUNK) : 8'(CHUNK);
   assign feed = source_valid && !parsed && (count <= 8'(REFILL));
   assign source_used = feed && (chunk == 3'(CHUNKS - 1));
-  assign merged = feed ? (acc | (ACC'(chunk_bits) << count)) : acc;
-  assign merged_count = feed ? count + chunk_length : count;
 
   // step size
   logic first_step;
@@ -67,6 +64,18 @@ module pyr_decode_bits
   assign taken = (first_step ? 6'd16 : 6'd0) + 6'(residuals) * 6'(width_now);
   assign go = active && !parsed && ((count >= 8'(NEED)) || source_done);
 
+  // the chunk lands after the bits that remain, so it is shifted once, in
+  // parallel with the accumulator; count never falls below taken while feeding
+  logic [7:0] remaining;
+  logic [6:0] landing;
+  logic [ACC-1:0] kept;
+  logic [ACC-1:0] fill;
+
+  assign remaining = !go ? count : (count > 8'(taken)) ? count - 8'(taken) : 8'd0;
+  assign landing = remaining[6:0];
+  assign kept = go ? acc >> taken : acc;
+  assign fill = feed ? ACC'(chunk_bits) << landing : '0;
+
   // residual fields
   logic [NEED-1:0] head;
   logic [LANES-1:0][INPUT_PIXEL_BITS-1:0] values;
@@ -76,6 +85,7 @@ module pyr_decode_bits
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [5:0] offset;
     logic [NEED-1:0] field;
+    logic [15:0] low;
     logic sign;
     logic [INPUT_PIXEL_BITS-1:0] mask;
     logic [INPUT_PIXEL_BITS-1:0] value;
@@ -87,7 +97,8 @@ module pyr_decode_bits
     end
 
     assign field = head >> offset;
-    assign sign = (width_now == 4'd0) ? 1'b0 : field[width_now-4'd1];
+    assign low = field[15:0];
+    assign sign = (width_now == 4'd0) ? 1'b0 : low[width_now-4'd1];
     assign mask = ~(12'hfff << width_now);
     assign value = (field[INPUT_PIXEL_BITS-1:0] & mask) | ({INPUT_PIXEL_BITS{sign}} & ~mask);
 
@@ -120,13 +131,11 @@ module pyr_decode_bits
       if (feed) begin
         chunk <= source_used ? 3'd0 : chunk + 3'd1;
       end
+      count <= remaining + (feed ? chunk_length : 8'd0);
       if (go) begin
-        count <= (merged_count > 8'(taken)) ? merged_count - 8'(taken) : 8'd0;
         index <= last_step ? 4'd0 : index + 4'(LANES);
         block <= last_step ? block + 6'd1 : block;
         parsed <= last_step && (block == 6'd63);
-      end else begin
-        count <= merged_count;
       end
     end
   end
@@ -134,10 +143,8 @@ module pyr_decode_bits
   always_ff @(posedge clk) begin
     if (restart) begin
       acc <= '0;
-    end else if (go) begin
-      acc <= merged >> taken;
     end else begin
-      acc <= merged;
+      acc <= kept | fill;
     end
   end
 

@@ -24,6 +24,7 @@ module pyr_decode_pixel
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [4:0] position;
     logic [INPUT_PIXEL_BITS-1:0] left;
+    logic [INPUT_PIXEL_BITS-1:0] predictor;
 
     assign position = 5'(in_index) + 5'(lane);
     assign lane_valid[lane] = in_valid && (position < 5'd16);
@@ -35,15 +36,9 @@ module pyr_decode_pixel
       assign left = pixels[lane-1];
     end
 
-    always_comb begin
-      if (position == 5'd0) begin
-        pixels[lane] = in_values[lane];
-      end else if (lane_column0[lane]) begin
-        pixels[lane] = row_head + in_values[lane];
-      end else begin
-        pixels[lane] = left + in_values[lane];
-      end
-    end
+    // column 0 is predicted from the pixel above, pixel 0 is the base
+    assign predictor = lane_column0[lane] ? row_head : left;
+    assign pixels[lane] = (position == 5'd0) ? in_values[lane] : predictor + in_values[lane];
   end
 
   always_ff @(posedge clk) begin

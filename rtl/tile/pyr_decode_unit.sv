@@ -69,7 +69,6 @@ module pyr_decode_unit
   logic [3:0] pixel_index;
   logic [5:0] pixel_block;
   logic [LANES-1:0][INPUT_PIXEL_BITS-1:0] pixels;
-  logic [LANES-1:0][PIXEL_BITS-1:0] scaled;
   logic scaled_valid;
   logic [3:0] scaled_index;
   logic [5:0] scaled_block;
@@ -108,9 +107,11 @@ module pyr_decode_unit
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_gain
     pyr_gain u_gain (
+      .clk(clk),
+      .enable(pixel_valid),
       .pixel(pixels[lane]),
       .gain(frame_gain),
-      .scaled(scaled[lane])
+      .scaled(scaled_pixels[lane])
     );
   end
 
@@ -126,7 +127,6 @@ module pyr_decode_unit
     if (pixel_valid) begin
       scaled_index <= pixel_index;
       scaled_block <= pixel_block;
-      scaled_pixels <= scaled;
     end
     if (restart) begin
       frame_gain <= gain;
