@@ -890,6 +890,12 @@ module chancel_pyr_tb;
     logic [7:0] address;
     address = tx_packet.header[7:0];
     if (!tx_data_phase) begin
+      if (tx_packet.held) begin
+        if (superblock_last_beat_cycle[held_after_superblock] < 0)
+          fail("the ring took a word behind a write that the pending copy must hold");
+        $display("word behind the held write taken at ring cycle %0d", ring_cycle);
+      end
+
       // the header tells what leaves the node
       if (tx_packet.header[13:8] == NODE && tx_packet.header[15:14] == OP_READ) begin
         expected = '{value: header(OP_RESPONSE, NODE, address), mask: 16'hffff, kind: WORD_EXACT,
@@ -920,11 +926,6 @@ module chancel_pyr_tb;
       end
     end else begin
       if (tx_packet.header[13:8] == NODE && tx_packet.header[15:14] == OP_WRITE) begin
-        if (tx_packet.held) begin
-          if (held_after_superblock < 0 || superblock_last_beat_cycle[held_after_superblock] < 0)
-            fail("a register write during a pending copy was not held");
-          $display("held write taken at ring cycle %0d", ring_cycle);
-        end
         if (field_mask(address) != 0) shadow[address] = word & field_mask(address);
         if (address == ADDRESS_COMMIT) begin
           if (superblock_index >= 0 && outcome[superblock_index] == RUNNING && !discarding)
@@ -1044,7 +1045,7 @@ module chancel_pyr_tb;
       if (tx_active && (ring_release_now || !chance(ring_gap_percent))) begin
         ring_in_valid = 1'b1;
         ring_in_data = tx_data_phase ? tx_packet.data : tx_packet.header;
-        if (tx_packet.held && tx_data_phase && superblock_last_beat_cycle[held_after_superblock] < 0)
+        if (tx_packet.held && superblock_last_beat_cycle[held_after_superblock] < 0)
           held_tested = 1'b1;
       end else begin
         ring_in_valid = 1'b0;
@@ -1073,9 +1074,9 @@ module chancel_pyr_tb;
         // release in mid-cycle and offer the first word at once
         #(ring_high - ring_drive_delay);
         ring_rst_n = 1'b1;
-        ring_release_now = 1'b0;
         ring_in_valid = 1'b0;
         next_ring_word();
+        ring_release_now = 1'b0;
         if (ring_in_valid !== 1'b1) fail("bench has no ring write ready after the ring reset");
         ring_out_ready = !chance(ring_stall_percent);
         #(ring_period_ns - ring_high - sample_skew);
@@ -1212,13 +1213,13 @@ module chancel_pyr_tb;
     ring_read_only(ADDRESS_STATUS);
     ring_foreign();
 
-    // a write during the pending copy is held until the copy is done
+    // a write during the pending copy is carried out after it, and the ring stops behind it
     wait (packets_done == packets_pushed);
     held_after_superblock = 0;
-    gain_address = ADDRESS_GAIN + 8'd7;
+    gain_address = ADDRESS_GAIN;
     gain_before = shadow[gain_address];
-    ring_push(header(OP_WRITE, NODE, gain_address), gain_before ^ 16'h05a5, 1'b1, 1'b0, tag);
-    ring_read_only(gain_address);
+    ring_write(gain_address, gain_before ^ 16'h00a5);
+    ring_push(header(OP_READ, NODE, gain_address), 16'h0000, 1'b1, 1'b0, tag);
     ring_push(header(OP_READ, NODE, ADDRESS_STATUS), 16'h0000, 1'b0, 1'b1, tag);
     ring_foreign();
 
@@ -1234,6 +1235,8 @@ module chancel_pyr_tb;
     wait_read(tag, value);
     poll_commit();
     copy_frames[1] = int'(shadow[ADDRESS_FRAMES][2:0]) + 1;
+
+    // later super-blocks expect the listed value
     ring_write(gain_address, gain_before);
     ring_read(gain_address, tag);
     wait_read(tag, value);
@@ -1380,7 +1383,7 @@ module chancel_pyr_tb;
                        case_complete[k] ? "complete" : "not complete"));
     if (case_complete[case_superblocks - 1] && irq !== 1'b1) fail("irq is low after the last super-block");
     if (mode_malformed && errors_seen == 0) fail("malformed case gave no stream error");
-    if (mode_ring_write && !held_tested) fail("super-block 0 ended before the held write was offered");
+    if (mode_ring_write && !held_tested) fail("super-block 0 ended before the word behind the held write was offered");
 
     if (mode_figures) begin
       $display("FIGURE frame_cycles %0d", frame_cycles_max);
