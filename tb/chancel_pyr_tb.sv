@@ -702,7 +702,12 @@ module chancel_pyr_tb;
     cycle++;
     in_taken = 1'b0;
     out_taken = 1'b0;
-    if (core_checking) check_core_outputs();
+    // nothing counts before the first reset has acted
+    if (!core_checking) begin
+      out_hold = 1'b0;
+      return;
+    end
+    check_core_outputs();
 
     if (rst_n === 1'b1 && in_valid === 1'b1 && in_ready === 1'b1) in_taken = 1'b1;
     if (rst_n === 1'b1 && out_valid === 1'b1 && out_ready === 1'b1) out_taken = 1'b1;
@@ -1011,7 +1016,11 @@ module chancel_pyr_tb;
     ring_cycle++;
     ring_in_taken = 1'b0;
     ring_out_taken = 1'b0;
-    if (ring_checking) check_ring_outputs();
+    if (!ring_checking) begin
+      ring_out_hold = 1'b0;
+      return;
+    end
+    check_ring_outputs();
     if (ring_rst_n === 1'b1 && ring_in_valid === 1'b1 && ring_in_ready === 1'b1) ring_in_taken = 1'b1;
     if (ring_rst_n === 1'b1 && ring_out_valid === 1'b1 && ring_out_ready === 1'b1) ring_out_taken = 1'b1;
     ring_out_hold = (ring_rst_n === 1'b1 && ring_out_valid === 1'b1 && ring_out_ready !== 1'b1);
