@@ -1,0 +1,20 @@
+set level $::env(FLOW_LEVEL)
+source [file join [file dirname [file normalize [info script]]] .. $level setup.tcl]
+
+read_lef [file join $kit_dir lef asap7_tech_1x_201209.lef]
+foreach vt $kit_vts {
+  read_lef [file join $kit_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
+}
+read_lef [file join $kit_dir lef fakeram_256x128.lef]
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_def [stage_file place def]
+
+gui::set_display_controls * visible false
+gui::set_display_controls {Layers/*} visible true
+gui::set_display_controls {Instances/*} visible true
+gui::set_display_controls {Nets/*} visible false
+gui::set_display_controls {Shape Types/Pins} visible true
+gui::set_display_controls {Misc/Instances/*} visible true
+save_image -width 1200 [stage_file place png]

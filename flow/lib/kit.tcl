@@ -1,0 +1,78 @@
+set kit_dir [file join $::env(FLOW_HOME) platforms asap7]
+set kit_site asap7sc7p5t
+set kit_row_height 0.270
+set kit_site_width 0.054
+set kit_tap_cell TAPCELL_ASAP7_75t_R
+set kit_tap_distance 25
+set kit_supply_nets {VDD VSS}
+set kit_vts {R L SL}
+set kit_vt_names {R RVT L LVT SL SLVT}
+
+# cells that repair and the tree may not pick
+set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
+
+# scan twins, same output polarity
+set kit_scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set kit_scan_pins {data D scan_in SI scan_enable SE output QN clock CLK}
+set kit_scan_buffer BUFx4_ASAP7_75t_R
+
+proc read_kit {{macro_lefs {}} {macro_libs {}}} {
+  global kit_dir kit_vts kit_vt_names
+
+  read_lef [file join $kit_dir lef asap7_tech_1x_201209.lef]
+  foreach vt $kit_vts {
+    read_lef [file join $kit_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
+  }
+  read_lef [file join $kit_dir lef fakeram_256x128.lef]
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+
+  # slow corner only until the tree is built
+  set lib_dir [file join $kit_dir lib NLDM]
+  foreach vt $kit_vts {
+    set name [dict get $kit_vt_names $vt]
+    read_liberty [file join $lib_dir asap7sc7p5t_AO_${name}_SS_nldm_211120.lib.gz]
+    read_liberty [file join $lib_dir asap7sc7p5t_INVBUF_${name}_SS_nldm_220122.lib.gz]
+    read_liberty [file join $lib_dir asap7sc7p5t_OA_${name}_SS_nldm_211120.lib.gz]
+    read_liberty [file join $lib_dir asap7sc7p5t_SIMPLE_${name}_SS_nldm_211120.lib.gz]
+    read_liberty [file join $lib_dir asap7sc7p5t_SEQ_${name}_SS_nldm_220123.lib]
+  }
+  read_liberty [file join $lib_dir fakeram_256x128.lib]
+  foreach lib $macro_libs {
+    read_liberty $lib
+  }
+}
+
+proc set_kit_parasitics {} {
+  global kit_dir
+  source [file join $kit_dir setRC.tcl]
+}
+
+proc make_kit_tracks {} {
+  global kit_dir
+  source [file join $kit_dir openRoad make_tracks.tcl]
+}
+
+# repair keeps to the threshold flavours that synthesis chose
+proc restrict_cells {} {
+  global kit_dont_use kit_vts
+  set used {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> vt]} {
+      dict set used $vt 1
+    }
+  }
+  set patterns $kit_dont_use
+  foreach vt $kit_vts {
+    if {![dict exists $used $vt]} {
+      lappend patterns *_ASAP7_75t_$vt
+    }
+  }
+  set_dont_use [get_lib_cells -quiet $patterns]
+  return [dict keys $used]
+}

@@ -1,0 +1,82 @@
+proc report_timing_summary {stage} {
+  set summary [report_file ${stage}_summary.txt]
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set tns [sta::total_negative_slack -max]
+  set channel [open $summary w]
+  puts $channel [format "setup_wns_ps %.1f" [expr {min(0.0, $setup)}]]
+  puts $channel [format "setup_slack_ps %.1f" $setup]
+  puts $channel [format "setup_tns_ps %.1f" $tns]
+  puts $channel [format "hold_slack_ps %.1f" $hold]
+  close $channel
+  puts "$stage: setup slack $setup, tns $tns, hold slack $hold"
+}
+
+proc report_area_summary {stage} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [master_area $master]}]
+    } elseif {![$master isFiller]} {
+      incr cells
+      set cell_area [expr {$cell_area + [master_area $master]}]
+    }
+  }
+  set die [$block getDieArea]
+  set channel [open [report_file ${stage}_summary.txt] a]
+  puts $channel [format "die_um %.3f %.3f" [microns [$die dx]] [microns [$die dy]]]
+  puts $channel [format "cells %d" $cells]
+  puts $channel [format "cell_area_um2 %.1f" $cell_area]
+  puts $channel [format "macro_area_um2 %.1f" $macro_area]
+  puts $channel [format "core_area_um2 %.1f" $core_area]
+  close $channel
+}
+
+proc report_paths {stage named} {
+  set file [report_file ${stage}_paths.rpt]
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $file
+  report_checks -path_delay min -group_path_count 3 -digits 1 >> $file
+  dict for {name spec} $named {
+    set target [report_file ${stage}_path_$name.rpt]
+    if {[catch {
+      eval report_checks $spec -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+        -fields {{slew cap fanout}} -digits 1 > [list $target]
+      eval report_checks $spec -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+        -format end >> [list $target]
+    } message]} {
+      puts "path $name could not be reported: $message"
+      set channel [open $target w]
+      puts $channel "not reported: $message"
+      close $channel
+    }
+  }
+}
+
+proc report_congestion {stage} {
+  utl::redirectStringBegin
+  global_route -allow_congestion -verbose
+  set log [utl::redirectStringEnd]
+  set file [report_file ${stage}_congestion.rpt]
+  set channel [open $file w]
+  puts -nonewline $channel $log
+  close $channel
+
+  # the last row of the final table holds the total overflow
+  set overflow unknown
+  foreach line [split $log "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+      set overflow $total
+    }
+  }
+  set channel [open [report_file ${stage}_summary.txt] a]
+  puts $channel "overflow $overflow"
+  close $channel
+  puts "$stage: global route overflow $overflow"
+}

@@ -1,0 +1,288 @@
+proc scan_twin {master} {
+  global kit_scan_twins
+  if {![regexp {^(\w+)(_ASAP7_75t_\w+)$} [$master getName] -> base suffix]} {
+    return ""
+  }
+  if {![dict exists $kit_scan_twins $base]} {
+    return ""
+  }
+  return [[ord::get_db] findMaster [dict get $kit_scan_twins $base]$suffix]
+}
+
+proc is_excluded {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc master_area {master} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# standard cell area as it will be once the flops are scan flops
+proc scan_cell_area {exclude} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set twin [scan_twin $master]
+    if {$twin ne "" && ![is_excluded [$inst getName] $exclude]} {
+      set master $twin
+    }
+    set area [expr {$area + [master_area $master]}]
+  }
+  return $area
+}
+
+# the twins have more pins, so each flop is made anew under its own name
+proc swap_scan_flops {exclude} {
+  global kit_scan_pins
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    set twin [scan_twin [$inst getMaster]]
+    if {$twin eq "" || [is_excluded [$inst getName] $exclude]} {
+      continue
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets {
+      [$scan findITerm $pin] connect $net
+    }
+    incr count
+  }
+  return $count
+}
+
+proc scan_flops {} {
+  global kit_scan_pins
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm [dict get $kit_scan_pins scan_in]] ne "NULL" &&
+        [$inst findITerm [dict get $kit_scan_pins scan_enable]] ne "NULL" &&
+        [[$inst getMaster] isSequential]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc iterm_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# follow a clock pin back through gates and buffers to the port that drives it
+proc clock_source {inst} {
+  global kit_scan_pins
+  set iterm [$inst findITerm [dict get $kit_scan_pins clock]]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [iterm_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set next ""
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] in {CLK A}} {
+        set next $input
+        break
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+proc inst_location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_location {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# serpentine order: columns of the given width, up one and down the next
+proc serpentine {insts column_width} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [inst_location $inst] x y
+    set column [expr {$x / $column_width}]
+    set key [expr {$column % 2 == 0 ? $y : -$y}]
+    lappend keyed [list $column $key [$inst getName] $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+    lappend ordered [lindex $item 3]
+  }
+  return $ordered
+}
+
+proc split_even {items parts} {
+  set total [llength $items]
+  set pieces {}
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * $total / $parts}]
+    set last [expr {($part + 1) * $total / $parts - 1}]
+    lappend pieces [lrange $items $first $last]
+  }
+  return $pieces
+}
+
+proc connect_fresh {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc new_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+# a chain is a list of links: a flop, or {instance scan_in scan_out} for a block's chain
+proc stitch_chain {name in_port out_port links} {
+  global kit_scan_pins
+  set block [ord::get_db_block]
+  set source [$block findBTerm $in_port]
+  set net [$source getNet]
+  if {$net eq "NULL"} {
+    set net [new_net $in_port]
+    $source connect $net
+  }
+  set index 0
+  foreach link $links {
+    if {[llength $link] == 3} {
+      lassign $link inst pin_in pin_out
+      set input [$inst findITerm $pin_in]
+      set output [$inst findITerm $pin_out]
+    } else {
+      set input [$link findITerm [dict get $kit_scan_pins scan_in]]
+      set output [$link findITerm [dict get $kit_scan_pins output]]
+    }
+    connect_fresh $input $net
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [new_net ${name}_$index]
+      $output connect $net
+    }
+    incr index
+  }
+
+  # the port's old driver, a constant, goes
+  set sink [$block findBTerm $out_port]
+  set old [$sink getNet]
+  if {$old ne "NULL"} {
+    $sink disconnect
+    if {[llength [$old getITerms]] == 1 && [[lindex [$old getITerms] 0] isOutputSignal]} {
+      set tie [[lindex [$old getITerms] 0] getInst]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old
+    }
+  }
+  $sink connect $net
+  return [llength $links]
+}
+
+proc connect_scan_enable {flops port} {
+  global kit_scan_pins
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach flop $flops {
+    connect_fresh [$flop findITerm [dict get $kit_scan_pins scan_enable]] $net
+  }
+}
+
+# a buffer tree by halving the loads along the longer side until each group is small
+proc split_loads {loads fanout} {
+  if {[llength $loads] <= $fanout} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [pin_location $load] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set keyed {}
+  foreach load $loads {
+    lappend keyed [list [lindex [pin_location $load] $axis] $load]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+                 [split_loads [lrange $sorted $half end] $fanout]]
+}
+
+proc buffer_tree {port buffer fanout} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set root [[$block findBTerm $port] getNet]
+  set level 0
+  while {[llength [$root getITerms]] > $fanout} {
+    set index 0
+    foreach group [split_loads [$root getITerms] $fanout] {
+      set sx 0
+      set sy 0
+      foreach load $group {
+        lassign [pin_location $load] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set name ${port}_tree_${level}_$index
+      set inst [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block $name]
+      foreach load $group {
+        $load disconnect
+        $load connect $net
+      }
+      [$inst findITerm A] connect $root
+      [$inst findITerm Y] connect $net
+      $inst setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      $inst setPlacementStatus PLACED
+      incr index
+    }
+    incr level
+  }
+  return $level
+}
