@@ -84,8 +84,7 @@ module pyr_decode_bits
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [5:0] offset;
-    logic [NEED-1:0] field;
-    logic [15:0] low;
+    logic [15:0] field;
     logic sign;
     logic [INPUT_PIXEL_BITS-1:0] mask;
     logic [INPUT_PIXEL_BITS-1:0] value;
@@ -96,9 +95,8 @@ module pyr_decode_bits
       assign offset = first_step ? 6'd16 + 6'(lane - 1) * 6'(width_now) : 6'(lane) * 6'(width_now);
     end
 
-    assign field = head >> offset;
-    assign low = field[15:0];
-    assign sign = (width_now == 4'd0) ? 1'b0 : low[width_now-4'd1];
+    assign field = 16'(head >> offset);
+    assign sign = (width_now == 4'd0) ? 1'b0 : field[width_now-4'd1];
     assign mask = ~(12'hfff << width_now);
     assign value = (field[INPUT_PIXEL_BITS-1:0] & mask) | ({INPUT_PIXEL_BITS{sign}} & ~mask);
 

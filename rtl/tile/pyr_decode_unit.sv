@@ -31,6 +31,7 @@ module pyr_decode_unit
   logic head_last;
   logic pop;
 
+  // a beat that arrives with abort is dropped with the window
   assign push = beat_valid && (beat_data[3:0] == tile_id) && !abort;
 
   pyr_window u_window (
@@ -55,6 +56,8 @@ module pyr_decode_unit
   logic skip;
   logic drain;
 
+  // beats ahead of the frame's first beat are dropped, and so are the frame's
+  // beats after the 64th block up to its last beat; each returns a credit
   assign source_valid = busy && !last_read && head_valid && (!seeking || head_first);
   assign skip = busy && seeking && head_valid && !head_first;
   assign drain = busy && parsed && !last_read && head_valid;
