@@ -1,0 +1,44 @@
+include = "signoff/pyr_tile.limits.toml"
+design = "designs/pyr_tile.json"
+
+[files]
+synth = "build/pyr_tile/synth/pyr_tile.v"
+def = "build/pyr_tile/final/pyr_tile.def"
+gds = "build/pyr_tile/final/pyr_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pyr_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pyr_tile.shift.sdc"]
+
+# port budgets from the top's paths, derived in the constraints document
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.290]
+output_ns = [0.0, 0.250]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# scan shift: 30% of the 10 ns period outside the tile on each side, as at the top
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# the top's bench reaches the banks through this model
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
