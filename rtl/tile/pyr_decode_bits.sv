@@ -64,8 +64,9 @@ module pyr_decode_bits
   assign taken = (first_step ? 6'd16 : 6'd0) + 6'(residuals) * 6'(width_now);
   assign go = active && !parsed && ((count >= 8'(NEED)) || source_done);
 
-  // the chunk lands after the bits that remain, so it is shifted once, in
-  // parallel with the accumulator; count never falls below taken while feeding
+  // the chunk is shifted straight to where it lands after the step's bits are
+  // dropped, in parallel with the accumulator shift. count is never below
+  // taken while feeding, because feeding ends with the frame's last beat
   logic [7:0] remaining;
   logic [6:0] landing;
   logic [ACC-1:0] kept;

@@ -12,7 +12,7 @@ module pyr_gain
   localparam int PART_BITS = INPUT_PIXEL_BITS + HALF;
   localparam int PRODUCT_BITS = INPUT_PIXEL_BITS + GAIN_BITS;
 
-  // the multiply spans two cycles: the two partial products are registered
+  // the multiply spans two cycles, with the two partial products registered
   // and summed in the next stage
   logic [PART_BITS-1:0] low;
   logic [PART_BITS-1:0] high;

@@ -23,7 +23,7 @@ module pyr_window
   logic head_from_push;
   logic tail_from_push;
 
-  // slot 0 is the head; the tail moves up when the head leaves
+  // slot 0 is the head, and the tail moves up when the head leaves
   assign head_from_tail = pop && valid[1];
   assign head_from_push = push && (pop ? !valid[1] : !valid[0]);
   assign tail_from_push = push && (pop ? valid[1] : valid[0]);
