@@ -1,0 +1,76 @@
+module pyr_dispatch
+  import pyr_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic stall,
+  input  logic head_valid,
+  input  logic [BEAT_BITS-1:0] head_data,
+  input  logic block,
+  input  logic credit_reset,
+  input  logic [TILES-1:0] beat_credit,
+  output logic fire,
+  output logic bc_beat_valid,
+  output logic [BEAT_BITS-1:0] bc_beat_data
+);
+
+  logic frozen_clk;
+  logic advance;
+
+  pyr_stall_gate u_stall_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .stall(stall),
+    .scan_en(scan_en),
+    .gated_clk(frozen_clk),
+    .advance(advance)
+  );
+
+  // two credits a tile, one for each beat of its window
+  logic [1:0] credit [TILES];
+  logic [3:0] head_tile;
+  logic has_credit;
+
+  assign head_tile = head_data[3:0];
+
+  always_comb begin
+    has_credit = 1'b0;
+    for (int t = 0; t < TILES; t++) begin
+      if (head_tile == 4'(t) && credit[t] != 2'd0) begin
+        has_credit = 1'b1;
+      end
+    end
+  end
+
+  assign fire = head_valid && !block && has_credit;
+
+  always_ff @(posedge frozen_clk) begin
+    if (!rst_n) begin
+      bc_beat_valid <= 1'b0;
+      for (int t = 0; t < TILES; t++) begin
+        credit[t] <= 2'd2;
+      end
+    end else begin
+      bc_beat_valid <= fire;
+      for (int t = 0; t < TILES; t++) begin
+        if (credit_reset) begin
+          credit[t] <= 2'd2;
+        end else begin
+          credit[t] <= credit[t] - 2'(fire && head_tile == 4'(t)) + 2'(beat_credit[t]);
+        end
+      end
+    end
+  end
+
+  pyr_load_reg #(
+    .WIDTH(BEAT_BITS)
+  ) u_beat (
+    .clk(clk),
+    .load(advance && fire),
+    .scan_en(scan_en),
+    .d(head_data),
+    .q(bc_beat_data)
+  );
+
+endmodule

@@ -1,0 +1,325 @@
+module pyr_input
+  import pyr_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic stall,
+  input  logic in_valid,
+  output logic in_ready,
+  input  logic [BEAT_BITS-1:0] in_data,
+  input  logic have_copy,
+  input  logic [2:0] frames,
+  output logic busy,
+  output logic start_request,
+  input  logic start_taken,
+  output logic aborting,
+  input  logic abort_done,
+  input  logic result_read,
+  input  logic superblock_done,
+  output logic done_flag,
+  output logic error_flag,
+  output logic irq,
+  output logic head_valid,
+  output logic [BEAT_BITS-1:0] head_data,
+  input  logic dispatch
+);
+
+  localparam int DEPTH = 4;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic stall_copy;
+  logic advance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall_copy <= 1'b0;
+    end else begin
+      stall_copy <= stall;
+    end
+  end
+
+  assign advance = !stall_copy;
+
+  // input register
+  logic take_in;
+  logic beat_valid;
+  logic [BEAT_BITS-1:0] beat;
+  logic check;
+
+  assign take_in = in_valid && in_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else if (take_in) begin
+      beat_valid <= 1'b1;
+    end else if (check) begin
+      beat_valid <= 1'b0;
+    end
+  end
+
+  pyr_load_reg #(
+    .WIDTH(BEAT_BITS)
+  ) u_beat (
+    .clk(clk),
+    .load(take_in),
+    .scan_en(scan_en),
+    .d(in_data),
+    .q(beat)
+  );
+
+  // header
+  logic [3:0] tile;
+  logic first;
+  logic last;
+  logic start;
+  logic known_tile;
+  logic starts_superblock;
+
+  assign tile = beat[3:0];
+  assign first = beat[4];
+  assign last = beat[5];
+  assign start = beat[6];
+  assign known_tile = tile < 4'(TILES);
+  assign starts_superblock = tile == 4'd0 && first && start;
+
+  // per-tile frame state
+  logic [TILES-1:0] open;
+  logic [TILES-1:0] finished;
+  logic [2:0] next_frame [TILES];
+  logic tile_open;
+  logic tile_finished;
+  logic [2:0] tile_next;
+
+  always_comb begin
+    tile_open = 1'b0;
+    tile_finished = 1'b0;
+    tile_next = 3'd0;
+    for (int t = 0; t < TILES; t++) begin
+      if (tile == 4'(t)) begin
+        tile_open = open[t];
+        tile_finished = finished[t];
+        tile_next = next_frame[t];
+      end
+    end
+  end
+
+  logic active;
+  logic discarding;
+  logic tail;
+  logic [2:0] last_frame;
+  logic [3:0] finished_count;
+  logic frame_error;
+  logic accept;
+  logic begin_superblock;
+  logic stream_error;
+  logic completes_tile;
+
+  // a first beat for a tile that already has all its frames is taken as an error too
+  assign frame_error = !known_tile
+                    || (!first && !tile_open)
+                    || (first && tile_open)
+                    || (first && (start != (tile_next == 3'd0)))
+                    || (first && tile_finished);
+
+  assign check = beat_valid && !aborting;
+
+  always_comb begin
+    accept = 1'b0;
+    begin_superblock = 1'b0;
+    stream_error = 1'b0;
+    if (check) begin
+      if (discarding) begin
+        begin_superblock = starts_superblock;
+      end else if (!active) begin
+        begin_superblock = starts_superblock;
+        stream_error = !starts_superblock;
+      end else if (frame_error) begin
+        stream_error = 1'b1;
+      end else begin
+        accept = 1'b1;
+      end
+    end
+  end
+
+  assign completes_tile = accept && last && tile_next == last_frame;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open <= '0;
+      finished <= '0;
+      for (int t = 0; t < TILES; t++) begin
+        next_frame[t] <= 3'd0;
+      end
+    end else if (begin_superblock) begin
+      open <= TILES'(!last);
+      finished <= TILES'(last && frames == 3'd0);
+      for (int t = 0; t < TILES; t++) begin
+        next_frame[t] <= 3'd0;
+      end
+      next_frame[0] <= 3'(last);
+    end else if (accept) begin
+      for (int t = 0; t < TILES; t++) begin
+        if (tile == 4'(t)) begin
+          open[t] <= !last;
+          if (last) begin
+            next_frame[t] <= next_frame[t] + 3'd1;
+          end
+          if (completes_tile) begin
+            finished[t] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // super-block state
+  logic [3:0] finished_count_next;
+  logic active_next;
+  logic tail_next;
+  logic aborting_next;
+
+  always_comb begin
+    finished_count_next = finished_count;
+    if (begin_superblock) begin
+      finished_count_next = 4'(last && frames == 3'd0);
+    end else if (completes_tile) begin
+      finished_count_next = finished_count + 4'd1;
+    end
+  end
+
+  always_comb begin
+    active_next = active;
+    tail_next = tail;
+    if (begin_superblock) begin
+      active_next = 1'b1;
+    end else if (stream_error) begin
+      active_next = 1'b0;
+    end else if (completes_tile && finished_count_next == 4'(TILES)) begin
+      active_next = 1'b0;
+      tail_next = 1'b1;
+    end
+    if (result_read) begin
+      tail_next = 1'b0;
+    end
+  end
+
+  always_comb begin
+    aborting_next = aborting;
+    if (stream_error) begin
+      aborting_next = 1'b1;
+    end else if (abort_done && advance) begin
+      aborting_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      tail <= 1'b0;
+      discarding <= 1'b1;
+      aborting <= 1'b0;
+      finished_count <= 4'd0;
+      last_frame <= 3'd0;
+      start_request <= 1'b0;
+    end else begin
+      active <= active_next;
+      tail <= tail_next;
+      aborting <= aborting_next;
+      finished_count <= finished_count_next;
+      if (begin_superblock) begin
+        discarding <= 1'b0;
+        last_frame <= frames;
+      end else if (stream_error) begin
+        discarding <= 1'b1;
+      end
+      if (begin_superblock) begin
+        start_request <= 1'b1;
+      end else if (stream_error || (start_taken && advance)) begin
+        start_request <= 1'b0;
+      end
+    end
+  end
+
+  // a configuration copy waits while a super-block is open or about to open
+  assign busy = active || (beat_valid && starts_superblock);
+
+  // irq flags
+  logic done_next;
+  logic error_next;
+
+  always_comb begin
+    done_next = done_flag;
+    error_next = error_flag;
+    if (begin_superblock) begin
+      done_next = 1'b0;
+      error_next = 1'b0;
+    end
+    if (superblock_done) begin
+      done_next = 1'b1;
+    end
+    if (stream_error) begin
+      error_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_flag <= 1'b0;
+      error_flag <= 1'b0;
+      irq <= 1'b0;
+    end else begin
+      done_flag <= done_next;
+      error_flag <= error_next;
+      irq <= done_next || error_next;
+    end
+  end
+
+  // queue
+  logic push;
+  logic pop;
+  logic flush;
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS:0] count_next;
+  logic beat_valid_next;
+
+  assign push = accept || begin_superblock;
+  assign pop = dispatch && advance;
+  assign flush = abort_done && advance;
+  assign head_valid = count != '0;
+
+  pyr_queue #(
+    .WIDTH(BEAT_BITS),
+    .DEPTH(DEPTH)
+  ) u_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .flush(flush),
+    .push(push),
+    .push_data(beat),
+    .pop(pop),
+    .count(count),
+    .head(head_data)
+  );
+
+  assign count_next = flush ? '0 : (COUNT_BITS + 1)'(count) + (COUNT_BITS + 1)'(push) - (COUNT_BITS + 1)'(pop);
+  assign beat_valid_next = take_in || (beat_valid && !check);
+
+  // in_ready leaves room for the beat in the input register and one more; once eleven
+  // tiles have their last frame, every beat is checked before the next is taken, so no
+  // beat passes the last one of the super-block
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= have_copy
+               && !aborting_next
+               && !tail_next
+               && count_next + (COUNT_BITS + 1)'(beat_valid_next) < (COUNT_BITS + 1)'(DEPTH)
+               && !(active_next && finished_count_next >= 4'(TILES - 1) && beat_valid_next);
+    end
+  end
+
+endmodule
