@@ -49,7 +49,9 @@ Units
      - ring node and configuration registers on ``ring_clk``, and the copy into ``clk``
    * - window and decoder
      - tile
-     - a two-beat window of the tile's stream, decoding ``LANES`` pixels a cycle
+     - a two-beat window of the tile's stream, decoding ``LANES`` pixels a cycle; on ``DECODE``, beats
+       ahead of the tile's ``first`` beat are dropped with a credit each, and ``ABORT`` drops the
+       window's beats, and a beat arriving with it, without credits
    * - gain
      - tile
      - p g, rounded and clamped
