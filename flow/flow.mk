@@ -1,7 +1,7 @@
 # Layout of both levels through placement. PNR comes from tools/tools.mk.
 
 FLOW_BUILD ?= build
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= $(or $(THREADS),8)
 FLOW_LEVELS := pyr_tile chancel_pyr
 FLOW_STAGES := floorplan pdn gplace place
 FLOW_LIB := $(wildcard flow/lib/*.tcl)

@@ -7,16 +7,22 @@ proc fail_check {title items} {
 }
 
 proc check_constraints {} {
-  with_output_to_variable unconstrained {
-    check_setup -verbose -unconstrained_endpoints -no_clock
+  with_output_to_variable summary {
+    check_setup -unconstrained_endpoints -no_clock
   }
-  set lines {}
-  foreach line [split $unconstrained "\n"] {
-    if {[string trim $line] ne ""} {
-      lappend lines [string trim $line]
+  set faults {}
+  foreach line [split $summary "\n"] {
+    if {[regexp -nocase {unconstrained|unclocked|no clock} $line]} {
+      lappend faults [string trim $line]
     }
   }
-  fail_check "unconstrained endpoints or unclocked registers" $lines
+  if {[llength $faults] > 0} {
+    with_output_to_variable listing {
+      check_setup -verbose -unconstrained_endpoints -no_clock
+    }
+    puts $listing
+  }
+  fail_check "unconstrained endpoints or unclocked registers" $faults
 }
 
 proc dbu {microns} {

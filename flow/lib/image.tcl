@@ -9,7 +9,8 @@ read_lef [file join $kit_dir lef fakeram_256x128.lef]
 foreach lef $macro_lefs {
   read_lef $lef
 }
-read_def [stage_file place def]
+set stage [setting FLOW_STAGE place]
+read_def [stage_file $stage def]
 
 gui::set_display_controls * visible false
 gui::set_display_controls {Layers/*} visible true
@@ -17,4 +18,4 @@ gui::set_display_controls {Instances/*} visible true
 gui::set_display_controls {Nets/*} visible false
 gui::set_display_controls {Shape Types/Pins} visible true
 gui::set_display_controls {Misc/Instances/*} visible true
-save_image -width 1200 [stage_file place png]
+save_image -width 1200 [stage_file $stage png]

@@ -1,0 +1,19 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+open_stage gplace
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage place
+
+# timing at the slow corner with ideal clocks
+estimate_parasitics -placement
+report_timing_summary place
+report_area_summary place
+report_paths place $named_paths
+report_congestion place
+

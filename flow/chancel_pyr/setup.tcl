@@ -1,0 +1,57 @@
+source [file join [file dirname [file normalize [info script]]] .. lib plan.tcl]
+
+set level chancel_pyr
+set build_dir [file join $build_root $level]
+set netlist [setting FLOW_NETLIST [file join $build_dir synth $level.v]]
+set sdc_file [setting FLOW_SDC [file join $build_dir synth $level.sdc]]
+set tile_views [file join $build_root pyr_tile views]
+set macro_lefs [list [file join $tile_views pyr_tile.lef]]
+set macro_libs [list [file join $tile_views pyr_tile_ss.lib]]
+
+set tile_master pyr_tile
+set bank_master fakeram_256x128
+set tiles 12
+set banks 16
+
+# die edge to the core, and the keep-out around every macro
+set core_margin 2.160
+set macro_halo 2.000
+
+# signal routing on M1-M7, power alone on M8 and M9
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# banks in two rows of four mirrored pairs, pins facing the channel inside each pair
+set bank_pair_gap 0.0
+set bank_row_gap 0.0
+
+# the notch keeps out cells and signal wires on every layer the engine beside it uses
+set notch_layers {M1 M2 M3 M4 M5 M6 M7}
+set notch_pin_offset 4.0
+set notch_pin_gap 0.100
+set notch_rail_clearance 0.054
+set notch_pin_step 0.384
+
+# scan: chains 0-15 on clk, each through three tile chains, and chain 16 on ring_clk
+set scan_chains 16
+set scan_tile_chains 4
+set scan_ring_chain 16
+set scan_exclude {*_sync.stage* *_sync.q*}
+set scan_enable_fanout 16
+
+# grid: M5 over the cells and banks, M6 and M7 over the tiles, M8 and M9 on top
+set grid_m5 {0.120 0.072 2.976 1.500}
+set grid_m6 {0.288 0.096 8.640 2.000}
+set grid_m7 {0.544 0.128 10.800 3.000}
+set grid_m8 {1.600 0.400 25.000 5.000}
+set grid_m9 {1.600 0.400 25.000 5.000}
+
+set place_density 0.60
+
+set named_paths {
+  stall_tiles {-from [get_cells u_stall.stall*] -to [get_pins g_tile*/stall]}
+  stall_copies {-from [get_cells u_stall.stall*] -to [get_cells *stall_copy*]}
+  stall_gates {-from [get_cells *stall_copy*] -to [get_pins -hierarchical */ENA]}
+  broadcast {-from [get_cells u_broadcast.*] -to [get_pins g_tile*/bc_*]}
+  conflict {-to [get_cells u_stall.stall*]}
+}
