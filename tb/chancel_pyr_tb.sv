@@ -675,7 +675,7 @@ module chancel_pyr_tb;
     if (irq !== 1'b0 && irq !== 1'b1) fail("irq is unknown");
     if (out_ready !== 1'b0 && out_ready !== 1'b1) fail("bench drives out_ready unknown");
 
-    // the reset synchronizer holds the core for at least two edges
+    // the reset synchronizer keeps in_ready low for three edges after release
     if (cycle <= core_release_cycle + 2 && in_ready !== 1'b0)
       fail("in_ready rose before the core reset synchronizer released");
 
