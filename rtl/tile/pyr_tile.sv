@@ -91,9 +91,9 @@ module pyr_tile
   logic [1:0] step_word;
   logic [2:0] step_group;
   logic [1:0] ring;
-  logic out_word;
+  logic out_left;
   logic [2:0] out_group;
-  logic [LANES*PIXEL_BITS-1:0] reduce_lanes;
+  logic [(LANES+3)/2*PIXEL_BITS-1:0] reduce_lanes;
   logic [LANES*PIXEL_BITS-1:0] expand_lanes;
 
   pyr_tile_control u_control (
@@ -122,7 +122,7 @@ module pyr_tile
     .step_word(step_word),
     .step_group(step_group),
     .ring(ring),
-    .out_word(out_word),
+    .out_left(out_left),
     .out_group(out_group),
     .reduce_lanes(reduce_lanes),
     .expand_lanes(expand_lanes),
@@ -161,16 +161,14 @@ module pyr_tile
 
   // row engine
   pyr_tile_reduce u_reduce (
-    .clk(clk),
-    .run(run),
-    .scan_en(scan_en),
+    .clk(tile_clk),
     .store(store),
     .level(level),
     .step_fire(row_fire),
     .step_row(step_row),
     .step_word(step_word),
     .step_group(step_group),
-    .out_word(out_word),
+    .out_left(out_left),
     .out_group(out_group),
     .lanes(reduce_lanes)
   );

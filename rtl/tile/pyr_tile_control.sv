@@ -26,9 +26,9 @@ module pyr_tile_control
   output logic [1:0] step_word,
   output logic [2:0] step_group,
   output logic [1:0] ring,
-  output logic out_word,
+  output logic out_left,
   output logic [2:0] out_group,
-  input  logic [LANES*PIXEL_BITS-1:0] reduce_lanes,
+  input  logic [(LANES+3)/2*PIXEL_BITS-1:0] reduce_lanes,
   input  logic [LANES*PIXEL_BITS-1:0] expand_lanes,
   output logic req_valid,
   output logic req_write,
@@ -37,7 +37,7 @@ module pyr_tile_control
 );
 
   localparam int WORD_STEPS = (WORD_PIXELS + LANES - 1) / LANES;
-  localparam int HALF_STEPS = (WORD_PIXELS / 2 + LANES - 1) / LANES;
+  localparam int OUTPUTS = (LANES + 1) / 2 + 1;
   localparam int STAGES = 4;
 
   localparam logic [1:0] IDLE = 2'd0;
@@ -108,8 +108,6 @@ module pyr_tile_control
   logic [1:0] coarse_words;
   logic [4:0] coarse_size;
   logic out_three;
-  logic [2:0] out_groups_last;
-  logic out_words_last;
   logic acc_stream;
   logic [8:0] window_base;
   logic [8:0] fine_base;
@@ -117,6 +115,7 @@ module pyr_tile_control
   logic [8:0] out_base;
   logic [4:0] window_groups;
   logic [1:0] window_words_last;
+  logic [4:0] window_lag;
 
   assign reducing = kind == REDUCE;
   assign expanding = kind == EXPAND;
@@ -126,13 +125,20 @@ module pyr_tile_control
     half_rows = 5'd16 >> level_q;
     fine_rows = (level_q == 2'd3) ? 6'd2 : 6'd32 >> level_q;
     fine_words = (level_q == 2'd3) ? 8'd2 : 8'd128 >> (2 * level_q);
-    has_coarse = level_q < 2'd2;
-    coarse_rows = (level_q == 2'd0) ? 5'd18 : 5'd10;
-    coarse_words = (level_q == 2'd0) ? 2'd2 : 2'd1;
+    has_coarse = level_q != 2'd3;
+    case (level_q)
+      2'd0: coarse_rows = 5'd18;
+      2'd1: coarse_rows = 5'd10;
+      default: coarse_rows = 5'd1;
+    endcase
+    coarse_words = (level_q == 2'd1) ? 2'd1 : 2'd2;
     coarse_size = (level_q == 2'd0) ? 5'd16 : 5'd8;
     out_three = level_q == 2'd2;
-    out_groups_last = out_three ? 3'(HALF_STEPS - 1) : 3'(WORD_STEPS - 1);
-    out_words_last = level_q == 2'd0;
+    case (level_q)
+      2'd0: window_lag = 5'd1;
+      2'd1: window_lag = 5'd3;
+      default: window_lag = 5'd8;
+    endcase
     acc_stream = !recon_q && !first_q;
     fine_base = recon_q ? a_base(level_q) : g_base(level_q);
     acc_base = a_base(level_q);
@@ -178,6 +184,8 @@ module pyr_tile_control
         return 5'(row);
       end
       return 5'(group * 5'd2 + 5'd1 + 5'(row));
+    end else if (groups == 5'd1) begin
+      return 5'd0;
     end else if (group == 5'd0) begin
       return 5'd1;
     end else if (group == groups - 5'd1) begin
@@ -201,9 +209,10 @@ module pyr_tile_control
   logic [1:0] ck;
   logic [2:0] cg;
   logic [7:0] fc;
-  logic h_active;
+  logic h_valid;
+  logic h_end;
   logic [3:0] h_row;
-  logic h_word;
+  logic [1:0] h_word;
   logic [2:0] h_group;
 
   always_comb begin
@@ -218,55 +227,24 @@ module pyr_tile_control
   assign step_word = ck;
   assign step_group = cg;
   assign ring = fc[1:0];
-  assign out_word = h_word;
+  assign out_left = h_word == 2'd0;
   assign out_group = h_group;
-
-  // horizontal pass position
-  logic h_last;
-  logic h_complete;
-  logic h_next_word;
-  logic [2:0] h_next_group;
-  logic [5:0] h_next_start;
-  logic [5:0] h_min_read;
-
-  always_comb begin
-    h_last = h_group == out_groups_last && h_word == out_words_last;
-    h_complete = h_active && h_group == out_groups_last && (!out_three || h_row[0]);
-
-    if (h_group == out_groups_last) begin
-      h_next_word = 1'b1;
-      h_next_group = 3'd0;
-    end else begin
-      h_next_word = h_word;
-      h_next_group = h_group + 3'd1;
-    end
-
-    h_next_start = 6'(h_next_word) * 6'd8 + 6'(h_next_group) * 6'(LANES);
-    h_min_read = (h_next_start == 6'd0) ? 6'd0 : h_next_start * 6'd2 - 6'd2;
-  end
 
   // consumer step
   logic step_last_group;
   logic step_row_end;
-  logic [5:0] step_start;
   logic window_ready;
-  logic lock_ok;
   logic reduce_ok;
   logic expand_ok;
 
   always_comb begin
     step_last_group = cg == 3'(WORD_STEPS - 1);
     step_row_end = step_last_group && ck == 2'(row_words - 3'd1);
-    step_start = 6'(ck) * 6'd8 + 6'(cg) * 6'(LANES);
-
-    // a new vertical result must not overwrite a column that the
-    // horizontal pass on the previous row has still to read
-    lock_ok = !h_active || h_last || h_min_read > step_start + 6'(LANES - 1);
     window_ready = 6'(arrive_group) > cy || (6'(arrive_group) == cy && arrive_word > ck);
-    reduce_ok = cy < 6'(half_rows) && window_ready && lock_ok && (!step_row_end || !h_active || h_last);
+    reduce_ok = cy < 6'(half_rows) && window_ready;
 
     expand_ok = cy < fine_rows
-      && (!has_coarse || 6'(arrive_group) > 6'(cy[5:1]) + 6'd2)
+      && (!has_coarse || 6'(arrive_group) > (level_q == 2'd2 ? 6'd0 : 6'(cy[5:1]) + 6'd2))
       && fine_arrived > fc
       && (!acc_stream || acc_arrived > fc);
 
@@ -282,6 +260,64 @@ module pyr_tile_control
 
   assign e_complete = expanding && tag_valid[STAGES-1] && tag_group[STAGES-1] == 3'(WORD_STEPS - 1);
 
+  // horizontal outputs of the step one cycle back
+  function automatic int step_width(input int g);
+    return (WORD_PIXELS - g * LANES < LANES) ? WORD_PIXELS - g * LANES : LANES;
+  endfunction
+
+  function automatic int output_offset(input int g, input int o);
+    int found;
+    found = 0;
+    for (int e = 0; e < LANES; e++) begin
+      if (e < step_width(g) && (g * LANES + e) % 2 == 0) begin
+        if (found == o) begin
+          return e;
+        end
+        found++;
+      end
+    end
+    return -1;
+  endfunction
+
+  logic out_valid [OUTPUTS];
+  logic [3:0] out_x [OUTPUTS];
+  logic [2:0] out_position [OUTPUTS];
+  logic out_complete [OUTPUTS];
+  logic out_spill [OUTPUTS];
+  logic h_complete;
+  logic h_high;
+
+  always_comb begin
+    for (int o = 0; o < OUTPUTS; o++) begin
+      int column;
+      out_valid[o] = 1'b0;
+      out_x[o] = 4'(half_rows - 5'd1);
+      if (o == OUTPUTS - 1) begin
+        out_valid[o] = h_valid && h_end;
+      end else begin
+        for (int g = 0; g < WORD_STEPS; g++) begin
+          if (h_group == 3'(g) && output_offset(g, o) >= 0) begin
+            column = 8 * int'(h_word) + g * LANES + output_offset(g, o);
+            out_valid[o] = h_valid && column >= 2;
+            out_x[o] = 4'((column - 2) / 2);
+          end
+        end
+      end
+      out_position[o] = out_three ? {h_row[0], out_x[o][1:0]} : out_x[o][2:0];
+      out_complete[o] = out_valid[o] && (out_three ? (out_x[o][1:0] == 2'd3 && h_row[0]) : out_x[o][2:0] == 3'd7);
+    end
+
+    h_complete = 1'b0;
+    h_high = 1'b0;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      out_spill[o] = out_valid[o] && h_complete;
+      if (out_complete[o]) begin
+        h_complete = 1'b1;
+        h_high = out_x[o][3];
+      end
+    end
+  end
+
   // writes
   logic write_now;
   logic [8:0] write_addr;
@@ -292,7 +328,7 @@ module pyr_tile_control
       if (out_three) begin
         write_addr = out_base + 9'(h_row[3:1]);
       end else if (level_q == 2'd0) begin
-        write_addr = out_base + 9'({h_row, h_word});
+        write_addr = out_base + 9'({h_row, h_high});
       end else begin
         write_addr = out_base + 9'(h_row);
       end
@@ -318,10 +354,11 @@ module pyr_tile_control
   logic [8:0] read_addr;
 
   always_comb begin
+    // a reduce row may replace the row held window_lag output rows back
     if (reducing) begin
       window_ok = issue_group < window_groups
-        && (issue_group <= 5'd1 || cy >= 6'(issue_group)
-            || (cy == 6'(issue_group) - 6'd1 && ck > issue_word));
+        && (issue_group <= window_lag || 6'(cy) + 6'(window_lag) > 6'(issue_group)
+            || (6'(cy) + 6'(window_lag) == 6'(issue_group) && ck > issue_word));
     end else begin
       window_ok = expanding && issue_group < window_groups
         && (issue_group < 5'd3 || 7'(cy) + 7'd5 >= 7'(issue_group) * 7'd2);
@@ -355,18 +392,26 @@ module pyr_tile_control
   logic live;
   logic [1:0] head;
   logic [4:0] arrive_window_row;
+  logic [4:0] arrive_slot_word;
+  logic [2:0] arrive_quotient;
 
   always_comb begin
     response = rsp_valid && inflight != 3'd0;
     live = response && stale == 3'd0 && tag_count != 3'd0 && !abort;
     head = tag_fifo[0];
     arrive_window_row = window_row(reducing, arrive_group, arrive_row, window_groups, coarse_size);
+    arrive_quotient = 3'(arrive_window_row / 5'd5);
+    case (level_q)
+      2'd0: arrive_slot_word = 5'(arrive_word);
+      2'd1: arrive_slot_word = 5'({arrive_quotient[0], arrive_word[0]});
+      default: arrive_slot_word = 5'(arrive_quotient[1:0]);
+    endcase
 
     store_write = live;
     case (head)
       TAG_WINDOW: begin
         if (reducing) begin
-          store_index = 5'(arrive_window_row % 5'd5) * 5'd4 + 5'(arrive_word);
+          store_index = 5'(arrive_window_row % 5'd5) * 5'd4 + arrive_slot_word;
         end else begin
           store_index = 5'(arrive_group % 5'd3) * 5'd4 + 5'(arrive_word);
         end
@@ -382,7 +427,7 @@ module pyr_tile_control
   logic pass_end;
 
   always_comb begin
-    pass_end = (reducing && h_active && h_last && h_row == 4'(half_rows - 5'd1))
+    pass_end = (reducing && h_valid && h_end && h_row == 4'(half_rows - 5'd1))
       || (e_complete && tag_word[STAGES-1] == fine_words - 8'd1)
       || (kind == DECODE && decode_finish);
   end
@@ -452,11 +497,10 @@ module pyr_tile_control
       cy <= 6'd0;
       ck <= 2'd0;
       cg <= 3'd0;
-      h_active <= 1'b0;
-      h_row <= 4'd0;
-      h_word <= 1'b0;
-      h_group <= 3'd0;
+      h_valid <= 1'b0;
     end else begin
+      h_valid <= reducing && step_fire;
+
       if (step_fire) begin
         if (!step_last_group) begin
           cg <= cg + 3'd1;
@@ -468,20 +512,6 @@ module pyr_tile_control
             ck <= 2'd0;
             cy <= cy + 6'd1;
           end
-        end
-      end
-
-      if (reducing && step_fire && step_row_end) begin
-        h_active <= 1'b1;
-        h_row <= cy[3:0];
-        h_word <= 1'b0;
-        h_group <= 3'd0;
-      end else if (h_active) begin
-        if (h_last) begin
-          h_active <= 1'b0;
-        end else begin
-          h_word <= h_next_word;
-          h_group <= h_next_group;
         end
       end
     end
@@ -498,6 +528,13 @@ module pyr_tile_control
         tag_valid[s] <= tag_valid[s-1];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    h_end <= step_row_end;
+    h_row <= cy[3:0];
+    h_word <= ck;
+    h_group <= cg;
   end
 
   always_ff @(posedge clk) begin
@@ -626,23 +663,50 @@ module pyr_tile_control
     end
   end
 
-  // write data is gathered in place, LANES pixels a step
+  // write data is gathered in place, LANES pixels a step; with three lanes
+  // a reduce step can complete a word and start the next, so the first
+  // pixel of the next word is held for one edge
+  logic spill_valid;
+  logic [2:0] spill_position;
+  logic [PIXEL_BITS-1:0] spill_pixel;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      spill_valid <= 1'b0;
+    end else begin
+      spill_valid <= 1'b0;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        if (reducing && out_spill[o]) begin
+          spill_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < OUTPUTS; o++) begin
+      if (out_spill[o]) begin
+        spill_position <= out_position[o];
+        spill_pixel <= reduce_lanes[o*PIXEL_BITS +: PIXEL_BITS];
+      end
+    end
+  end
+
   for (genvar p = 0; p < WORD_PIXELS; p++) begin : g_wdata
     localparam int GROUP = p / LANES;
     localparam int LANE = p % LANES;
-    localparam int HALF_GROUP = (p % 4) / LANES;
-    localparam int HALF_LANE = (p % 4) % LANES;
 
     always_ff @(posedge clk) begin
       if (kind == DECODE && decode_valid) begin
         req_wdata[p*PIXEL_BITS +: PIXEL_BITS] <= decode_data[p*PIXEL_BITS +: PIXEL_BITS];
-      end else if (reducing && h_active) begin
-        if (out_three) begin
-          if (h_row[0] == p / 4 && h_group == 3'(HALF_GROUP)) begin
-            req_wdata[p*PIXEL_BITS +: PIXEL_BITS] <= reduce_lanes[HALF_LANE*PIXEL_BITS +: PIXEL_BITS];
+      end else if (reducing) begin
+        if (spill_valid && spill_position == 3'(p)) begin
+          req_wdata[p*PIXEL_BITS +: PIXEL_BITS] <= spill_pixel;
+        end
+        for (int o = 0; o < OUTPUTS; o++) begin
+          if (out_valid[o] && !out_spill[o] && out_position[o] == 3'(p)) begin
+            req_wdata[p*PIXEL_BITS +: PIXEL_BITS] <= reduce_lanes[o*PIXEL_BITS +: PIXEL_BITS];
           end
-        end else if (h_group == 3'(GROUP)) begin
-          req_wdata[p*PIXEL_BITS +: PIXEL_BITS] <= reduce_lanes[LANE*PIXEL_BITS +: PIXEL_BITS];
         end
       end else if (expanding && tag_valid[STAGES-1] && tag_group[STAGES-1] == 3'(GROUP)) begin
         req_wdata[p*PIXEL_BITS +: PIXEL_BITS] <= expand_lanes[LANE*PIXEL_BITS +: PIXEL_BITS];

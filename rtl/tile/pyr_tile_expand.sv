@@ -18,6 +18,8 @@ module pyr_tile_expand
 
   // coarse columns needed for LANES fine pixels
   localparam int SPAN = (LANES + 1) / 2 + 2;
+  localparam int WORD_STEPS = (WORD_PIXELS + LANES - 1) / LANES;
+  localparam int GROUP_BITS = (WORD_STEPS > 4) ? 3 : 2;
 
   function automatic logic signed [PIXEL_BITS-1:0] sat16(input logic signed [17:0] value);
     if (value > 18'sd32767) begin
@@ -47,40 +49,65 @@ module pyr_tile_expand
     return sum[16:1];
   endfunction
 
-  logic [PIXEL_BITS-1:0] pixel [20][WORD_PIXELS];
-  logic [PIXEL_BITS-1:0] border [6][6];
+  // level 3 around the tile: the border from the broadcast, the tile's own
+  // two words from slot 0
+  logic [6*PIXEL_BITS-1:0] border [6];
 
-  for (genvar w = 0; w < 20; w++) begin : g_unpack_word
-    for (genvar p = 0; p < WORD_PIXELS; p++) begin : g_unpack_pixel
-      assign pixel[w][p] = store[(w*WORD_PIXELS + p)*PIXEL_BITS +: PIXEL_BITS];
-    end
-  end
-
-  for (genvar r = 0; r < 6; r++) begin : g_unpack_row
-    for (genvar c = 0; c < 6; c++) begin : g_unpack_col
-      assign border[r][c] = halo[(6*r + c)*PIXEL_BITS +: PIXEL_BITS];
+  for (genvar r = 0; r < 6; r++) begin : g_border_row
+    for (genvar c = 0; c < 6; c++) begin : g_border_col
+      if (r == 0 || r == 5 || c == 0 || c == 5) begin : g_outer
+        assign border[r][c*PIXEL_BITS +: PIXEL_BITS] = halo[(6*r + c)*PIXEL_BITS +: PIXEL_BITS];
+      end else begin : g_inner
+        assign border[r][c*PIXEL_BITS +: PIXEL_BITS] = store[((r - 1) * 4 + c - 1)*PIXEL_BITS +: PIXEL_BITS];
+      end
     end
   end
 
   // stage 1: coarse window and vertical upsampling
+  logic [GROUP_BITS-1:0] group;
   logic [4:0] start;
   logic signed [5:0] left;
   logic [3:0] coarse_row;
   logic [1:0] slot_base;
   logic [4:0] size;
 
-  assign start = 5'(step_word) * 5'd8 + 5'(step_group) * 5'(LANES);
+  assign group = step_group[GROUP_BITS-1:0];
+  assign start = 5'(step_word) * 5'd8 + 5'(group) * 5'(LANES);
   assign left = $signed({2'b00, start[4:1]}) - 6'sd1;
   assign coarse_row = step_row[4:1];
   assign slot_base = 2'(coarse_row % 4'd3);
   assign size = 5'd16 >> level;
 
   logic signed [PIXEL_BITS-1:0] upsampled [SPAN];
+  logic [2*WORD_BITS-1:0] coarse_slot [3];
+  logic [4*WORD_BITS-1:0] fine_slot;
+  logic [4*WORD_BITS-1:0] acc_slot;
+
+  for (genvar s = 0; s < 3; s++) begin : g_coarse_slot
+    assign coarse_slot[s] = store[s*4*WORD_BITS +: 2*WORD_BITS];
+  end
+
+  assign fine_slot = store[12*WORD_BITS +: 4*WORD_BITS];
+  assign acc_slot = store[16*WORD_BITS +: 4*WORD_BITS];
+  logic [6*PIXEL_BITS-1:0] border_row [3];
+  logic [1:0] border_col;
+
+  assign border_col = 2'(left + 6'sd1);
+
+  for (genvar d = 0; d < 3; d++) begin : g_border_pick
+    always_comb begin
+      case (coarse_row[1:0])
+        2'd0: border_row[d] = border[d];
+        2'd1: border_row[d] = border[d + 1];
+        2'd2: border_row[d] = border[d + 2];
+        default: border_row[d] = border[d + 3];
+      endcase
+    end
+  end
 
   for (genvar u = 0; u < SPAN; u++) begin : g_column
     logic signed [5:0] x;
     logic [3:0] position;
-    logic [2:0] halo_col;
     logic signed [PIXEL_BITS-1:0] slot_pixel [3];
     logic signed [PIXEL_BITS-1:0] coarse [3];
 
@@ -95,19 +122,13 @@ module pyr_tile_expand
         position = x[3:0];
       end
 
-      if (x > 6'sd4) begin
-        halo_col = 3'd5;
-      end else begin
-        halo_col = 3'(x + 6'sd1);
-      end
-
       for (int s = 0; s < 3; s++) begin
-        slot_pixel[s] = pixel[s*4 + int'(position[3])][position[2:0]];
+        slot_pixel[s] = coarse_slot[s][position*PIXEL_BITS +: PIXEL_BITS];
       end
 
       for (int d = 0; d < 3; d++) begin
         if (level == 2'd2) begin
-          coarse[d] = border[int'(coarse_row) + d][halo_col];
+          coarse[d] = border_row[d][(3'(border_col) + 3'(u))*PIXEL_BITS +: PIXEL_BITS];
         end else begin
           coarse[d] = slot_pixel[(int'(slot_base) + d) % 3];
         end
@@ -135,16 +156,16 @@ module pyr_tile_expand
     logic [2:0] position;
 
     always_comb begin
-      if (5'(step_group) * 5'(LANES) + 5'(l) > 5'd7) begin
+      if ((WORD_STEPS - 1) * LANES + l > 7 && 5'(group) * 5'(LANES) + 5'(l) > 5'd7) begin
         position = 3'd7;
       end else begin
-        position = 3'(5'(step_group) * 5'(LANES) + 5'(l));
+        position = 3'(5'(group) * 5'(LANES) + 5'(l));
       end
     end
 
     always_ff @(posedge clk) begin
-      fine_q[l] <= pixel[12 + int'(ring)][position];
-      acc_q[l] <= pixel[16 + int'(ring)][position];
+      fine_q[l] <= fine_slot[{ring, position}*PIXEL_BITS +: PIXEL_BITS];
+      acc_q[l] <= acc_slot[{ring, position}*PIXEL_BITS +: PIXEL_BITS];
     end
   end
 

@@ -2,20 +2,21 @@ module pyr_tile_reduce
   import pyr_pkg::*;
 (
   input  logic clk,
-  input  logic run,
-  input  logic scan_en,
   input  logic [20*WORD_BITS-1:0] store,
   input  logic [1:0] level,
   input  logic step_fire,
   input  logic [5:0] step_row,
   input  logic [1:0] step_word,
   input  logic [2:0] step_group,
-  input  logic out_word,
+  input  logic out_left,
   input  logic [2:0] out_group,
-  output logic [LANES*PIXEL_BITS-1:0] lanes
+  output logic [(LANES+3)/2*PIXEL_BITS-1:0] lanes
 );
 
   localparam int WORD_STEPS = (WORD_PIXELS + LANES - 1) / LANES;
+  localparam int OUTPUTS = (LANES + 1) / 2 + 1;
+  localparam int HISTORY = LANES + 4;
+  localparam int GROUP_BITS = (WORD_STEPS > 4) ? 3 : 2;
 
   function automatic logic signed [PIXEL_BITS-1:0] filter(
     input logic signed [PIXEL_BITS-1:0] a,
@@ -29,25 +30,64 @@ module pyr_tile_reduce
     return sum[19:4];
   endfunction
 
-  logic [PIXEL_BITS-1:0] pixel [20][WORD_PIXELS];
+  // columns produced by vertical step g of a word
+  function automatic int step_width(input int g);
+    return (WORD_PIXELS - g * LANES < LANES) ? WORD_PIXELS - g * LANES : LANES;
+  endfunction
 
-  for (genvar w = 0; w < 20; w++) begin : g_unpack_word
-    for (genvar p = 0; p < WORD_PIXELS; p++) begin : g_unpack_pixel
-      assign pixel[w][p] = store[(w*WORD_PIXELS + p)*PIXEL_BITS +: PIXEL_BITS];
+  // offset within step g of the column that completes output o, or -1
+  function automatic int output_offset(input int g, input int o);
+    int found;
+    found = 0;
+    for (int e = 0; e < LANES; e++) begin
+      if (e < step_width(g) && (g * LANES + e) % 2 == 0) begin
+        if (found == o) begin
+          return e;
+        end
+        found++;
+      end
     end
-  end
+    return -1;
+  endfunction
 
-  // vertical pass: source row r sits in slot r mod 5
+  // vertical pass: source row r sits in slot r mod 5, and narrow levels
+  // keep the rows r div 5 apart in the other words of the slot
   logic [4:0] half;
   logic top;
   logic bottom;
   logic [2:0] base;
+  logic [1:0] slot_word [5];
   logic signed [PIXEL_BITS-1:0] vertical [LANES];
+  logic [GROUP_BITS-1:0] group;
 
+  assign group = step_group[GROUP_BITS-1:0];
   assign half = 5'd16 >> level;
   assign top = step_row == 6'd0;
   assign bottom = step_row == 6'(half - 5'd1);
   assign base = 3'((7'(step_row) * 7'd2 + 7'd3) % 7'd5);
+
+  for (genvar s = 0; s < 5; s++) begin : g_slot
+    logic [5:0] row;
+    logic [2:0] offset;
+    logic [2:0] quotient;
+
+    always_comb begin
+      offset = 3'((s + 5 - int'(base)) % 5);
+      row = 6'(7'(step_row) * 7'd2 + 7'(offset) - 7'd2);
+      quotient = 3'(row / 6'd5);
+      case (level)
+        2'd0: slot_word[s] = step_word;
+        2'd1: slot_word[s] = {quotient[0], step_word[0]};
+        default: slot_word[s] = quotient[1:0];
+      endcase
+    end
+  end
+
+  logic [4*WORD_BITS-1:0] slot [5];
+
+  for (genvar s = 0; s < 5; s++) begin : g_slot_bits
+    assign slot[s] = store[s*4*WORD_BITS +: 4*WORD_BITS];
+  end
 
   for (genvar l = 0; l < LANES; l++) begin : g_vertical
     logic [2:0] position;
@@ -55,14 +95,14 @@ module pyr_tile_reduce
     logic signed [PIXEL_BITS-1:0] tap [5];
 
     always_comb begin
-      if (5'(step_group) * 5'(LANES) + 5'(l) > 5'd7) begin
+      if ((WORD_STEPS - 1) * LANES + l > 7 && 5'(group) * 5'(LANES) + 5'(l) > 5'd7) begin
         position = 3'd7;
       end else begin
-        position = 3'(5'(step_group) * 5'(LANES) + 5'(l));
+        position = 3'(5'(group) * 5'(LANES) + 5'(l));
       end
 
       for (int s = 0; s < 5; s++) begin
-        slot_pixel[s] = pixel[s*4 + int'(step_word)][position];
+        slot_pixel[s] = slot[s][{slot_word[s], position}*PIXEL_BITS +: PIXEL_BITS];
       end
 
       for (int t = 0; t < 5; t++) begin
@@ -82,60 +122,62 @@ module pyr_tile_reduce
     end
   end
 
-  // row of vertical results, one gate per group of lanes
-  logic signed [PIXEL_BITS-1:0] row [32];
+  // the last columns of the row, newest at the end
+  logic signed [PIXEL_BITS-1:0] history [HISTORY];
+  int width;
 
-  for (genvar k = 0; k < 4; k++) begin : g_row_word
-    for (genvar g = 0; g < WORD_STEPS; g++) begin : g_row_group
-      logic group_clk;
+  always_comb begin
+    width = LANES;
+    for (int g = 0; g < WORD_STEPS; g++) begin
+      if (group == GROUP_BITS'(g)) begin
+        width = step_width(g);
+      end
+    end
+  end
 
-      pyr_icg u_icg (
-        .clk(clk),
-        .enable(run && step_fire && step_word == 2'(k) && step_group == 3'(g)),
-        .test_enable(scan_en),
-        .gated_clk(group_clk)
-      );
-
-      for (genvar l = 0; l < LANES; l++) begin : g_lane
-        if (g*LANES + l < WORD_PIXELS) begin : g_used
-          logic signed [PIXEL_BITS-1:0] value_q;
-
-          always_ff @(posedge group_clk) begin
-            value_q <= vertical[l];
-          end
-
-          assign row[8*k + g*LANES + l] = value_q;
+  always_ff @(posedge clk) begin
+    if (step_fire) begin
+      for (int i = 0; i < HISTORY; i++) begin
+        if (i + width < HISTORY) begin
+          history[i] <= history[i + width];
+        end else begin
+          history[i] <= vertical[i + width - HISTORY];
         end
       end
     end
   end
 
-  // horizontal pass on the finished row
-  for (genvar l = 0; l < LANES; l++) begin : g_horizontal
-    logic [4:0] x;
+  // horizontal pass one cycle behind: each output completes on the
+  // column 2x + 2, and the last output of a row on the row end
+  for (genvar o = 0; o < OUTPUTS; o++) begin : g_horizontal
     logic signed [PIXEL_BITS-1:0] tap [5];
 
     always_comb begin
-      x = 5'(out_word) * 5'd8 + 5'(out_group) * 5'(LANES) + 5'(l);
-
       for (int t = 0; t < 5; t++) begin
-        int column;
-        column = 2 * int'(x) + t - 2;
-        if (column < 0 || column > 31) begin
-          column = 0;
+        tap[t] = history[0];
+      end
+
+      if (o == OUTPUTS - 1) begin
+        tap[0] = history[HISTORY - 4];
+        tap[1] = history[HISTORY - 3];
+        tap[2] = history[HISTORY - 2];
+        tap[3] = history[HISTORY - 1];
+        tap[4] = history[HISTORY - 2];
+      end else begin
+        for (int g = 0; g < WORD_STEPS; g++) begin
+          if (out_group == 3'(g) && output_offset(g, o) >= 0) begin
+            for (int t = 0; t < 5; t++) begin
+              tap[t] = history[HISTORY - step_width(g) + output_offset(g, o) - 4 + t];
+            end
+            if (out_left && g * LANES + output_offset(g, o) == 2) begin
+              tap[0] = tap[4];
+              tap[1] = tap[3];
+            end
+          end
         end
-        tap[t] = row[column];
       end
 
-      if (x == 5'd0) begin
-        tap[0] = tap[4];
-        tap[1] = tap[3];
-      end
-      if (x == half - 5'd1) begin
-        tap[4] = tap[2];
-      end
-
-      lanes[l*PIXEL_BITS +: PIXEL_BITS] = filter(tap[0], tap[1], tap[2], tap[3], tap[4]);
+      lanes[o*PIXEL_BITS +: PIXEL_BITS] = filter(tap[0], tap[1], tap[2], tap[3], tap[4]);
     end
   end
 
