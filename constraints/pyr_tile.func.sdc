@@ -29,9 +29,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # broadcast, stall, reset and read data from top registers up to 400 um away
-set_input_delay {*}$outside -max 290 [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 300 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 
 # requests, credit and done to the tile-side registers along the corner
-set_output_delay {*}$outside -max 250 [all_outputs]
+set_output_delay {*}$outside -max 260 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -18,8 +18,8 @@ sdc = ["constraints/pyr_tile.shift.sdc"]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.290]
-output_ns = [0.0, 0.250]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.260]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
