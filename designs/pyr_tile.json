@@ -6,7 +6,9 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "chancel_pyr_tb", "files": ["rtl/pyr_pkg.sv", "rtl/lib/*.sv", "rtl/tile/*.sv", "rtl/top/*.sv", "tb/chancel_pyr_tb.sv"],
             "inc": [], "data": ["tests/cases"], "instance": "dut.g_tile[5].u_tile",
-            "plusargs": ["+test=workload"]},
+            "plusargs": ["+test=workload", "+test=extremes", "+test=tile_order", "+test=identity",
+                         "+test=backtoback", "+test=backpressure", "+test=conflicts", "+test=core_reset",
+                         "+test=ring_reset", "+test=ring_write", "+test=malformed"]},
   "spec": "doc/plan.rst",
   "model": "model/pyr_model.py",
   "macros": [],

@@ -1,0 +1,68 @@
+include = "signoff/chancel_pyr.limits.toml"
+design = "designs/chancel_pyr.json"
+
+[files]
+synth = "build/chancel_pyr/synth/chancel_pyr.v"
+def = "build/chancel_pyr/final.def"
+gds = "build/chancel_pyr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chancel_pyr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chancel_pyr.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# the hardened tile, simulated as its RTL
+[[macro]]
+name = "pyr_tile"
+lef = "build/pyr_tile/views/pyr_tile.lef"
+gds = "build/pyr_tile/final.gds"
+lib = { slow = "build/pyr_tile/views/pyr_tile_ss.lib", typical = "build/pyr_tile/views/pyr_tile_tt.lib", fast = "build/pyr_tile/views/pyr_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "ring reset pin, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in scan test, and the tester holds both resets still while it shifts"
+
+# handshake and status flags from the core into the ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.copy_ack*", "u_config.want_copy*", "u_config.have_copy*", "u_input.done_flag*", "u_input.error_flag*"]
+reason = "single-bit levels, each through its own two-flop synchronizer in the ring node"
+
+# copy request from the ring into the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.copy_request*"]
+reason = "four-phase handshake level, through a two-flop synchronizer in the configuration copy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.frames*", "u_ring.gains*", "u_ring.shifts*", "u_ring.weights*"]
+reason = "the ring holds its configuration registers still while the copy request is up, and the core loads them on the synchronized request"
