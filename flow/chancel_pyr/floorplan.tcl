@@ -64,7 +64,7 @@ for {set index 0} {$index < $tiles} {incr index} {
 
 # banks: the north row for groups 0 and 1, the south row for groups 3 and 2 from west to east;
 # in each pair the west bank is mirrored so both face the channel between them
-set pair_step [snap_x [expr {$bank_width + $channel_x}]]
+set pair_step [expr {floor(($bank_width + $plan_channel) / $kit_site_width) * $kit_site_width}]
 set pair_width [expr {$pair_step + [snap_x $bank_width] + $bank_pair_gap}]
 set north_y [snap_y [expr {$core_y0 + $bank_height + $bank_row_gap}]]
 set pair_groups {0 1 3 2}

@@ -1,4 +1,4 @@
-set kit_dir [file join $::env(FLOW_HOME) platforms asap7]
+set kit_dir [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]
 set kit_site asap7sc7p5t
 set kit_row_height 0.270
 set kit_site_width 0.054

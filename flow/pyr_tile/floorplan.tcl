@@ -36,6 +36,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set pin_count [llength [[ord::get_db_block] getBTerms]]
 set pin_pitch [expr {2 * 0.048}]
 set span [expr {max($pin_min_span, $pin_slack * $pin_count * $pin_pitch / 2.0)}]
+if {$span > $pin_reach * $die_width} {
+  error [format "%d pins need %.1f um of each edge, beyond the corner's reach" $pin_count $span]
+}
 place_pins -hor_layers M4 -ver_layers M5 \
   -exclude top:* -exclude right:* \
   -exclude bottom:[format %.3f $span]-* -exclude left:[format %.3f $span]-*

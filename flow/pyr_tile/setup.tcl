@@ -14,9 +14,10 @@ set core_margin 0.540
 set signal_layers M2-M5
 set clock_layers M4-M5
 
-# ports on the south and west edges, from the south-west corner
+# ports on the south and west edges, from the south-west corner, on no more than pin_reach of either
 set pin_min_span 20.0
-set pin_slack 1.4
+set pin_slack 1.2
+set pin_reach 0.75
 
 # scan
 set scan_chains 4
