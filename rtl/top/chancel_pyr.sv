@@ -264,8 +264,8 @@ module chancel_pyr
 
   // output unit
   logic [GROUPS-1:0] out_req_valid;
-  logic [GROUPS*2-1:0] out_req_bank;
-  logic [GROUPS*BANK_ADDR_BITS-1:0] out_req_word;
+  logic [1:0] out_req_bank;
+  logic [BANK_ADDR_BITS-1:0] out_req_word;
   logic [GROUPS-1:0] out_grant;
   logic [GROUPS-1:0] out_ret_valid;
   logic [GROUPS*WORD_BITS-1:0] out_ret_data;
@@ -366,8 +366,8 @@ module chancel_pyr
       .tile_rsp_valid(rsp_valid[g*SLOTS +: SLOTS]),
       .tile_rsp_data(rsp_data[g*SLOTS*WORD_BITS +: SLOTS*WORD_BITS]),
       .out_req_valid(out_req_valid[g]),
-      .out_req_bank(out_req_bank[g*2 +: 2]),
-      .out_req_word(out_req_word[g*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+      .out_req_bank(out_req_bank),
+      .out_req_word(out_req_word),
       .out_grant(out_grant[g]),
       .out_ret_valid(out_ret_valid[g]),
       .out_ret_data(out_ret_data[g*WORD_BITS +: WORD_BITS]),

@@ -25,7 +25,7 @@ module pyr_input
   input  logic dispatch
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 3;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic stall_copy;

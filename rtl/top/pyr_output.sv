@@ -10,8 +10,8 @@ module pyr_output
   input  logic job_accumulator,
   output logic job_ready,
   output logic [GROUPS-1:0] req_valid,
-  output logic [GROUPS*2-1:0] req_bank,
-  output logic [GROUPS*BANK_ADDR_BITS-1:0] req_word,
+  output logic [1:0] req_bank,
+  output logic [BANK_ADDR_BITS-1:0] req_word,
   input  logic [GROUPS-1:0] req_grant,
   input  logic [GROUPS-1:0] ret_valid,
   input  logic [GROUPS*WORD_BITS-1:0] ret_data,
@@ -26,8 +26,7 @@ module pyr_output
 );
 
   // reads in flight, enough to cover the five cycles from issue to the output register
-  localparam int READS = 6;
-  localparam int TAG_BITS = $clog2(READS);
+  localparam int READS = 5;
   localparam int READ_COUNT_BITS = $clog2(READS + 1);
   localparam logic [10:0] HALO_LAST = 11'(HALO_WORDS - 1);
   localparam logic [10:0] RESULT_LAST = 11'(SUPERBLOCK_BEATS - 1);
@@ -66,8 +65,6 @@ module pyr_output
   logic [TILE_ADDR_BITS-1:0] address;
   logic [1:0] group;
   logic [1:0] slot;
-  logic [1:0] bank;
-  logic [BANK_ADDR_BITS-1:0] word;
 
   always_comb begin
     if (halo_mode) begin
@@ -90,36 +87,37 @@ module pyr_output
     end
   end
 
-  assign bank = address[1:0] + slot;
-  assign word = BANK_ADDR_BITS'(SLOT_WORDS) * BANK_ADDR_BITS'(slot) + BANK_ADDR_BITS'(address[TILE_ADDR_BITS-1:2]);
-
-  // reorder buffer slots are handed out and freed in order
-  logic [TAG_BITS-1:0] alloc_pointer;
-  logic [TAG_BITS-1:0] head_pointer;
+  // one read is offered at a time, so grants and read data stay in issue order
+  logic pending;
+  logic [1:0] pending_group;
+  logic granted;
   logic [READ_COUNT_BITS-1:0] outstanding;
-  logic target_free;
   logic issue;
 
-  assign target_free = !req_valid[group] || req_grant[group];
-  assign issue = running && !issued_all && outstanding < READ_COUNT_BITS'(READS) && target_free;
+  assign granted = pending && req_grant[pending_group];
+  assign issue = running && !issued_all && outstanding < READ_COUNT_BITS'(READS) && (!pending || granted);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      pending_group <= 2'd0;
+    end else if (issue) begin
+      pending <= 1'b1;
+      pending_group <= group;
+    end else if (granted) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      req_bank <= address[1:0] + slot;
+      req_word <= BANK_ADDR_BITS'(SLOT_WORDS) * BANK_ADDR_BITS'(slot) + BANK_ADDR_BITS'(address[TILE_ADDR_BITS-1:2]);
+    end
+  end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_request
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        req_valid[g] <= 1'b0;
-      end else if (issue && group == 2'(g)) begin
-        req_valid[g] <= 1'b1;
-      end else if (req_grant[g]) begin
-        req_valid[g] <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (issue && group == 2'(g)) begin
-        req_bank[g*2 +: 2] <= bank;
-        req_word[g*BANK_ADDR_BITS +: BANK_ADDR_BITS] <= word;
-      end
-    end
+    assign req_valid[g] = pending && pending_group == 2'(g);
   end
 
   always_ff @(posedge clk) begin
@@ -129,8 +127,6 @@ module pyr_output
       accumulator <= 1'b0;
       issue_count <= 11'd0;
       consume_count <= 11'd0;
-      alloc_pointer <= '0;
-      head_pointer <= '0;
       outstanding <= '0;
     end else begin
       if (take_job) begin
@@ -150,12 +146,6 @@ module pyr_output
           running <= 1'b0;
         end
       end
-      if (issue) begin
-        alloc_pointer <= alloc_pointer == TAG_BITS'(READS - 1) ? '0 : alloc_pointer + TAG_BITS'(1);
-      end
-      if (consume) begin
-        head_pointer <= head_pointer == TAG_BITS'(READS - 1) ? '0 : head_pointer + TAG_BITS'(1);
-      end
       outstanding <= outstanding + READ_COUNT_BITS'(issue) - READ_COUNT_BITS'(consume);
     end
   end
@@ -173,83 +163,37 @@ module pyr_output
     end
   end
 
-  assign result_read = result_pending && issued_all && req_valid == '0;
+  assign result_read = result_pending && issued_all && !pending;
 
-  // tags of the reads in flight, in order for each group
-  logic [TAG_BITS-1:0] tag [GROUPS];
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_tags
-    pyr_queue #(
-      .WIDTH(TAG_BITS),
-      .DEPTH(READS)
-    ) u_tags (
-      .clk(clk),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .flush(1'b0),
-      .push(issue && group == 2'(g)),
-      .push_data(alloc_pointer),
-      .pop(ret_valid[g]),
-      .count(),
-      .head(tag[g])
-    );
-  end
-
-  // reorder buffer
-  logic [READS-1:0] rob_valid;
-  logic [WORD_BITS-1:0] rob_data [READS];
+  // read data, at most one group a cycle
+  logic [WORD_BITS-1:0] returned;
+  logic [READ_COUNT_BITS-1:0] buffered;
   logic [WORD_BITS-1:0] head_word;
-  logic head_ready;
-
-  for (genvar i = 0; i < READS; i++) begin : g_rob
-    logic write;
-    logic [WORD_BITS-1:0] data;
-
-    always_comb begin
-      write = 1'b0;
-      data = ret_data[0 +: WORD_BITS];
-      for (int g = 0; g < GROUPS; g++) begin
-        if (ret_valid[g] && tag[g] == TAG_BITS'(i)) begin
-          write = 1'b1;
-          data = ret_data[g*WORD_BITS +: WORD_BITS];
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        rob_valid[i] <= 1'b0;
-      end else if (write) begin
-        rob_valid[i] <= 1'b1;
-      end else if (consume && head_pointer == TAG_BITS'(i)) begin
-        rob_valid[i] <= 1'b0;
-      end
-    end
-
-    pyr_load_reg #(
-      .WIDTH(WORD_BITS)
-    ) u_entry (
-      .clk(clk),
-      .load(write),
-      .scan_en(scan_en),
-      .d(data),
-      .q(rob_data[i])
-    );
-  end
 
   always_comb begin
-    head_ready = 1'b0;
-    head_word = rob_data[0];
-    for (int i = 0; i < READS; i++) begin
-      if (head_pointer == TAG_BITS'(i)) begin
-        head_ready = rob_valid[i];
-        head_word = rob_data[i];
-      end
+    returned = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      returned = returned | ({WORD_BITS{ret_valid[g]}} & ret_data[g*WORD_BITS +: WORD_BITS]);
     end
   end
 
+  pyr_queue #(
+    .WIDTH(WORD_BITS),
+    .DEPTH(READS)
+  ) u_buffer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .flush(1'b0),
+    .push(ret_valid != '0),
+    .push_data(returned),
+    .pop(consume),
+    .count(buffered),
+    .head(head_word)
+  );
+
   // halo words go to the broadcast root, which takes them on enabled edges
-  assign halo_valid = running && halo_mode && head_ready;
+  assign halo_valid = running && halo_mode && buffered != '0;
   assign halo_index = consume_count[4:0];
   assign halo_data = head_word;
 
@@ -257,7 +201,7 @@ module pyr_output
     if (halo_mode) begin
       consume = halo_valid && advance;
     end else begin
-      consume = running && head_ready && (!out_valid || out_ready);
+      consume = running && buffered != '0 && (!out_valid || out_ready);
     end
   end
 

@@ -14,12 +14,17 @@ module pyr_queue #(
   output logic [WIDTH-1:0] head
 );
 
-  logic [WIDTH-1:0] entry [DEPTH];
-  logic [COUNT_BITS-1:0] land;
+  // the head is a register of its own; the other entries form a ring behind it and are
+  // written in place, so only the head has an input mux
+  localparam int SPARE = DEPTH - 1;
+  localparam int POINTER_BITS = SPARE > 1 ? $clog2(SPARE) : 1;
 
-  // entries shift towards the head, so the head is a register
-  assign land = count - COUNT_BITS'(pop);
-  assign head = entry[0];
+  logic head_full;
+  logic head_load;
+  logic [WIDTH-1:0] head_next;
+
+  assign head_full = count != '0;
+  assign head_load = pop || (push && !head_full);
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -29,29 +34,63 @@ module pyr_queue #(
     end
   end
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic take;
-    logic shift;
-    logic [WIDTH-1:0] next;
+  if (SPARE == 0) begin : g_single
+    assign head_next = push_data;
+  end else begin : g_ring
+    logic [COUNT_BITS-1:0] spare_count;
+    logic spare_write;
+    logic spare_read;
+    logic [POINTER_BITS-1:0] write_pointer;
+    logic [POINTER_BITS-1:0] read_pointer;
+    logic [WIDTH-1:0] spare [SPARE];
 
-    assign take = push && (land == COUNT_BITS'(i));
-    assign shift = pop && (COUNT_BITS'(i + 1) < count);
+    assign spare_count = head_full ? count - COUNT_BITS'(1) : '0;
+    assign spare_read = pop && spare_count != '0;
+    assign spare_write = push && head_full && !(pop && spare_count == '0);
 
-    if (i == DEPTH - 1) begin : g_last
-      assign next = push_data;
-    end else begin : g_inner
-      assign next = take ? push_data : entry[i+1];
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+      end else begin
+        if (spare_write) begin
+          write_pointer <= write_pointer == POINTER_BITS'(SPARE - 1) ? '0 : write_pointer + POINTER_BITS'(1);
+        end
+        if (spare_read) begin
+          read_pointer <= read_pointer == POINTER_BITS'(SPARE - 1) ? '0 : read_pointer + POINTER_BITS'(1);
+        end
+      end
     end
 
-    pyr_load_reg #(
-      .WIDTH(WIDTH)
-    ) u_entry (
-      .clk(clk),
-      .load(take || shift),
-      .scan_en(scan_en),
-      .d(next),
-      .q(entry[i])
-    );
+    for (genvar i = 0; i < SPARE; i++) begin : g_entry
+      pyr_load_reg #(
+        .WIDTH(WIDTH)
+      ) u_entry (
+        .clk(clk),
+        .load(spare_write && write_pointer == POINTER_BITS'(i)),
+        .scan_en(scan_en),
+        .d(push_data),
+        .q(spare[i])
+      );
+    end
+
+    // one-hot selects keep the head mux to a single AND-OR level
+    always_comb begin
+      head_next = {WIDTH{spare_count == '0}} & push_data;
+      for (int i = 0; i < SPARE; i++) begin
+        head_next = head_next | ({WIDTH{spare_count != '0 && read_pointer == POINTER_BITS'(i)}} & spare[i]);
+      end
+    end
   end
+
+  pyr_load_reg #(
+    .WIDTH(WIDTH)
+  ) u_head (
+    .clk(clk),
+    .load(head_load),
+    .scan_en(scan_en),
+    .d(head_next),
+    .q(head)
+  );
 
 endmodule

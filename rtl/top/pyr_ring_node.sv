@@ -239,27 +239,61 @@ module pyr_ring_node
     end
   end
 
-  // registers
-  always_ff @(posedge ring_clk) begin
-    if (!rst_n) begin
-      frames <= 3'd3;
-      gains <= {MAX_FRAMES{12'h100}};
-      shifts <= {LEVELS{4'd4}};
-      weights <= {LEVELS * TABLE_ENTRIES{8'h80}};
-    end else if (write_now) begin
-      if (address == ADDR_FRAMES) begin
-        frames <= head[2:0];
-      end
-      if (address[7:3] == 5'b00001) begin
-        gains[address[2:0]*GAIN_BITS +: GAIN_BITS] <= head[GAIN_BITS-1:0];
-      end
-      if (address[7:2] == 6'b000100) begin
-        shifts[address[1:0]*SHIFT_BITS +: SHIFT_BITS] <= head[SHIFT_BITS-1:0];
-      end
-      if (address[7:6] == 2'b01) begin
-        weights[address[5:0]*WEIGHT_BITS +: WEIGHT_BITS] <= head[WEIGHT_BITS-1:0];
-      end
-    end
+  // registers, written through clock gates; reset loads every register at once
+  logic [GAIN_BITS-1:0] gain_next;
+  logic [SHIFT_BITS-1:0] shift_next;
+  logic [WEIGHT_BITS-1:0] weight_next;
+  logic [2:0] frames_next;
+
+  assign frames_next = rst_n ? head[2:0] : 3'd3;
+  assign gain_next = rst_n ? head[GAIN_BITS-1:0] : 12'h100;
+  assign shift_next = rst_n ? head[SHIFT_BITS-1:0] : 4'd4;
+  assign weight_next = rst_n ? head[WEIGHT_BITS-1:0] : 8'h80;
+
+  pyr_load_reg #(
+    .WIDTH(3)
+  ) u_frames (
+    .clk(ring_clk),
+    .load(!rst_n || (write_now && address == ADDR_FRAMES)),
+    .scan_en(scan_en),
+    .d(frames_next),
+    .q(frames)
+  );
+
+  for (genvar f = 0; f < MAX_FRAMES; f++) begin : g_gain
+    pyr_load_reg #(
+      .WIDTH(GAIN_BITS)
+    ) u_gain (
+      .clk(ring_clk),
+      .load(!rst_n || (write_now && address == 8'h08 + 8'(f))),
+      .scan_en(scan_en),
+      .d(gain_next),
+      .q(gains[f*GAIN_BITS +: GAIN_BITS])
+    );
+  end
+
+  for (genvar k = 0; k < LEVELS; k++) begin : g_shift
+    pyr_load_reg #(
+      .WIDTH(SHIFT_BITS)
+    ) u_shift (
+      .clk(ring_clk),
+      .load(!rst_n || (write_now && address == 8'h10 + 8'(k))),
+      .scan_en(scan_en),
+      .d(shift_next),
+      .q(shifts[k*SHIFT_BITS +: SHIFT_BITS])
+    );
+  end
+
+  for (genvar i = 0; i < LEVELS * TABLE_ENTRIES; i++) begin : g_weight
+    pyr_load_reg #(
+      .WIDTH(WEIGHT_BITS)
+    ) u_weight (
+      .clk(ring_clk),
+      .load(!rst_n || (write_now && address == 8'h40 + 8'(i))),
+      .scan_en(scan_en),
+      .d(weight_next),
+      .q(weights[i*WEIGHT_BITS +: WEIGHT_BITS])
+    );
   end
 
   // read data

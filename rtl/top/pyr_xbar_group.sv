@@ -102,18 +102,18 @@ module pyr_xbar_group
     assign out_grants[b] = out_req_valid && out_req_bank == 2'(b) && request == '0;
     assign conflict[b] = (request & (request - SLOTS'(1))) != '0;
 
+    // grants are one-hot, so each bank input is a single AND-OR level
     always_comb begin
-      enable = out_grants[b];
+      enable = out_grants[b] || request != '0;
       write = 1'b0;
-      word = out_req_word;
-      wdata = head_wdata[0];
+      word = {BANK_ADDR_BITS{out_grants[b]}} & out_req_word;
+      wdata = '0;
       port = 2'(OUT_PORT);
-      for (int s = SLOTS - 1; s >= 0; s--) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        write = write | (grant[b][s] & head_write[s]);
+        word = word | ({BANK_ADDR_BITS{grant[b][s]}} & head_word[s]);
+        wdata = wdata | ({WORD_BITS{grant[b][s]}} & head_wdata[s]);
         if (grant[b][s]) begin
-          enable = 1'b1;
-          write = head_write[s];
-          word = head_word[s];
-          wdata = head_wdata[s];
           port = 2'(s);
         end
       end
@@ -153,16 +153,12 @@ module pyr_xbar_group
   logic [PORTS-1:0] port_return;
 
   always_comb begin
-    port_return = '0;
     for (int p = 0; p < PORTS; p++) begin
-      return_data[p] = bank_rdata[0];
-    end
-    for (int b = 0; b < GROUP_BANKS; b++) begin
-      for (int p = 0; p < PORTS; p++) begin
-        if (served_read[b] && served_port[b] == 2'(p)) begin
-          port_return[p] = 1'b1;
-          return_data[p] = bank_rdata[b];
-        end
+      port_return[p] = 1'b0;
+      return_data[p] = '0;
+      for (int b = 0; b < GROUP_BANKS; b++) begin
+        port_return[p] = port_return[p] | (served_read[b] && served_port[b] == 2'(p));
+        return_data[p] = return_data[p] | ({WORD_BITS{served_read[b] && served_port[b] == 2'(p)}} & bank_rdata[b]);
       end
     end
   end
