@@ -32,16 +32,18 @@ initialize_floorplan -site $kit_site \
 make_kit_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# pins near the south-west corner, on as much of each edge as the count needs
+# pins near the south-west corner, half on each edge as far as the south edge allows
 set pin_count [llength [[ord::get_db_block] getBTerms]]
 set pin_pitch [expr {2 * 0.048}]
-set span [expr {max($pin_min_span, $pin_slack * $pin_count * $pin_pitch / 2.0)}]
-if {$span > $pin_reach * $die_width} {
-  error [format "%d pins need %.1f um of each edge, beyond the corner's reach" $pin_count $span]
+set needed [expr {max(2 * $pin_min_span, $pin_slack * $pin_count * $pin_pitch)}]
+set south [expr {min($needed / 2.0, $pin_reach * $die_width)}]
+set west [expr {$needed - $south}]
+if {$west > $pin_reach * $die_height} {
+  error [format "%d pins need %.1f um of edge, beyond the corner's reach" $pin_count $needed]
 }
 place_pins -hor_layers M4 -ver_layers M5 \
   -exclude top:* -exclude right:* \
-  -exclude bottom:[format %.3f $span]-* -exclude left:[format %.3f $span]-*
+  -exclude bottom:[format %.3f $south]-* -exclude left:[format %.3f $west]-*
 
 tapcell -distance $kit_tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell
 
