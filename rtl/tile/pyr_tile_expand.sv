@@ -82,32 +82,34 @@ module pyr_tile_expand
   logic [2*WORD_BITS-1:0] coarse_slot [3];
   logic [4*WORD_BITS-1:0] fine_slot;
   logic [4*WORD_BITS-1:0] acc_slot;
+  logic [4:0] slot_row [3];
 
+  // for level 3 each coarse slot s shows the extended rows s and s + 3,
+  // in pixels 0 to 5 and 8 to 13, so that both cases share one selection
   for (genvar s = 0; s < 3; s++) begin : g_coarse_slot
-    assign coarse_slot[s] = store[s*4*WORD_BITS +: 2*WORD_BITS];
+    logic [2*WORD_BITS-1:0] extended;
+
+    always_comb begin
+      extended = '0;
+      extended[0 +: 6*PIXEL_BITS] = border[s];
+      extended[WORD_BITS +: 6*PIXEL_BITS] = border[s + 3];
+      if (level == 2'd2) begin
+        coarse_slot[s] = extended;
+      end else begin
+        coarse_slot[s] = store[s*4*WORD_BITS +: 2*WORD_BITS];
+      end
+      slot_row[s] = 5'(coarse_row) + 5'((s + 3 - int'(slot_base)) % 3);
+    end
   end
 
   assign fine_slot = store[12*WORD_BITS +: 4*WORD_BITS];
   assign acc_slot = store[16*WORD_BITS +: 4*WORD_BITS];
-  logic [6*PIXEL_BITS-1:0] border_row [3];
-  logic [1:0] border_col;
-
-  assign border_col = 2'(left + 6'sd1);
-
-  for (genvar d = 0; d < 3; d++) begin : g_border_pick
-    always_comb begin
-      case (coarse_row[1:0])
-        2'd0: border_row[d] = border[d];
-        2'd1: border_row[d] = border[d + 1];
-        2'd2: border_row[d] = border[d + 2];
-        default: border_row[d] = border[d + 3];
-      endcase
-    end
-  end
 
   for (genvar u = 0; u < SPAN; u++) begin : g_column
     logic signed [5:0] x;
     logic [3:0] position;
+    logic [2:0] border_col;
+    logic [3:0] slot_position [3];
     logic signed [PIXEL_BITS-1:0] slot_pixel [3];
     logic signed [PIXEL_BITS-1:0] coarse [3];
 
@@ -122,16 +124,19 @@ module pyr_tile_expand
         position = x[3:0];
       end
 
+      border_col = 3'(x + 6'sd1);
+
       for (int s = 0; s < 3; s++) begin
-        slot_pixel[s] = coarse_slot[s][position*PIXEL_BITS +: PIXEL_BITS];
+        if (level == 2'd2) begin
+          slot_position[s] = {slot_row[s] >= 5'd3, border_col};
+        end else begin
+          slot_position[s] = position;
+        end
+        slot_pixel[s] = coarse_slot[s][slot_position[s]*PIXEL_BITS +: PIXEL_BITS];
       end
 
       for (int d = 0; d < 3; d++) begin
-        if (level == 2'd2) begin
-          coarse[d] = border_row[d][(3'(border_col) + 3'(u))*PIXEL_BITS +: PIXEL_BITS];
-        end else begin
-          coarse[d] = slot_pixel[(int'(slot_base) + d) % 3];
-        end
+        coarse[d] = slot_pixel[(int'(slot_base) + d) % 3];
       end
     end
 
