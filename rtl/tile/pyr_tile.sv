@@ -85,7 +85,6 @@ module pyr_tile
   logic [1:0] level;
   logic recon;
   logic first;
-  logic step_fire;
   logic row_fire;
   logic [5:0] step_row;
   logic [1:0] step_word;
@@ -116,7 +115,6 @@ module pyr_tile
     .level(level),
     .recon(recon),
     .first(first),
-    .step_fire(step_fire),
     .row_fire(row_fire),
     .step_row(step_row),
     .step_word(step_word),

@@ -20,7 +20,6 @@ module pyr_tile_control
   output logic [1:0] level,
   output logic recon,
   output logic first,
-  output logic step_fire,
   output logic row_fire,
   output logic [5:0] step_row,
   output logic [1:0] step_word,
@@ -82,6 +81,7 @@ module pyr_tile_control
   logic [1:0] op_level;
   logic abort;
   logic take;
+  logic step_fire;
   logic start_decode;
   logic start_reduce;
   logic start_expand;
@@ -287,9 +287,11 @@ module pyr_tile_control
   logic h_complete;
   logic h_high;
 
-  always_comb begin
-    for (int o = 0; o < OUTPUTS; o++) begin
-      int column;
+  for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
+    int column;
+
+    always_comb begin
+      column = 0;
       out_valid[o] = 1'b0;
       out_x[o] = 4'(half_rows - 5'd1);
       if (o == OUTPUTS - 1) begin
@@ -306,7 +308,10 @@ module pyr_tile_control
       out_position[o] = out_three ? {h_row[0], out_x[o][1:0]} : out_x[o][2:0];
       out_complete[o] = out_valid[o] && (out_three ? (out_x[o][1:0] == 2'd3 && h_row[0]) : out_x[o][2:0] == 3'd7);
     end
+  end
 
+  // an output after the one that completes a word belongs to the next word
+  always_comb begin
     h_complete = 1'b0;
     h_high = 1'b0;
     for (int o = 0; o < OUTPUTS; o++) begin
