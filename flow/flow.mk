@@ -4,8 +4,9 @@ FLOW_BUILD ?= build
 FLOW_THREADS ?= $(or $(THREADS),8)
 FLOW_LEVELS := pyr_tile chancel_pyr
 FLOW_STAGES := floorplan pdn gplace place
-FLOW_LIB := $(wildcard flow/lib/*.tcl)
+FLOW_LIB := $(filter-out flow/lib/image.tcl,$(wildcard flow/lib/*.tcl))
 OPENROAD ?= openroad
+CONVERT ?= convert
 PYTHON ?= python3
 
 flow_env = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS)
@@ -37,6 +38,7 @@ $(FLOW_BUILD)/$1/place.png: flow/lib/image.tcl $(FLOW_BUILD)/$1/place.odb
 	@echo "picture $1"
 	@$(flow_env) FLOW_LEVEL=$1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/lib/image.tcl \
 	  > $(FLOW_BUILD)/$1/logs/image.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/$1/logs/image.log; exit 1; }
+	@$(CONVERT) $(FLOW_BUILD)/$1/place_full.png -resize 1000x1000 -colors 64 $$@
 
 $(foreach stage,$(FLOW_STAGES),$1-$(stage): $(FLOW_BUILD)/$1/$(stage).odb
 )

@@ -12,10 +12,6 @@ foreach lef $macro_lefs {
 set stage [setting FLOW_STAGE place]
 read_def [stage_file $stage def]
 
-gui::set_display_controls * visible false
-gui::set_display_controls {Layers/*} visible true
-gui::set_display_controls {Instances/*} visible true
-gui::set_display_controls {Nets/*} visible false
-gui::set_display_controls {Shape Types/Pins} visible true
-gui::set_display_controls {Misc/Instances/*} visible true
-save_image -width 1200 [stage_file $stage png]
+# drawn large so that the cells show, and reduced afterwards; the grid is left out
+save_image -width 3000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  [file join $build_dir ${stage}_full.png]

@@ -1,15 +1,19 @@
-proc report_timing_summary {stage} {
-  set summary [report_file ${stage}_summary.txt]
+# figures go to the stage's summary, with a prefix for each view of the constraints
+proc report_timing_summary {stage prefix {mode w}} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   set tns [sta::total_negative_slack -max]
-  set channel [open $summary w]
-  puts $channel [format "setup_wns_ps %.1f" [expr {min(0.0, $setup)}]]
-  puts $channel [format "setup_slack_ps %.1f" $setup]
-  puts $channel [format "setup_tns_ps %.1f" $tns]
-  puts $channel [format "hold_slack_ps %.1f" $hold]
+  set channel [open [report_file ${stage}_summary.txt] $mode]
+  puts $channel [format "${prefix}_setup_slack_ps %.1f" $setup]
+  puts $channel [format "${prefix}_setup_tns_ps %.1f" $tns]
+  puts $channel [format "${prefix}_hold_slack_ps %.1f" $hold]
   close $channel
-  puts "$stage: setup slack $setup, tns $tns, hold slack $hold"
+  puts "$stage, $prefix: setup slack $setup, tns $tns, hold slack $hold"
+}
+
+# functional mode: the test controls held at 0, as in use
+proc hold_test_controls {} {
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
 
 proc report_area_summary {stage} {

@@ -4,15 +4,18 @@ open_stage gplace
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 save_stage place
 
-# timing at the slow corner with ideal clocks
+# timing at the slow corner with ideal clocks, first as the flow sees it, then in functional mode
 estimate_parasitics -placement
-report_timing_summary place
+report_timing_summary place free
+hold_test_controls
+report_timing_summary place func a
 report_area_summary place
 report_paths place $named_paths
 report_congestion place
