@@ -120,7 +120,7 @@ eq-place: $(BUILD)/pyr_tile/eq/$(EQ_PLACE_STAGE)/passed
 eq: eq-synth eq-place
 
 # sign-off of the sources: lock, design and bench, and mutants once the bench passes
-SIGNOFF_SOURCE_CHECKS ?= lock,design,bench
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_SOURCE_CHECKS)
@@ -131,21 +131,36 @@ signoff-lock-design-bench: $(addprefix signoff-,$(LEVELS))
 EARLY_pyr_tile ?= $(BUILD)/pyr_tile/place.def
 EARLY_chancel_pyr ?= $(BUILD)/chancel_pyr/synth/chancel_pyr.v
 
+# the top is judged against the tile's timing view
+EARLY_DEPS_chancel_pyr ?= $(BUILD)/pyr_tile/views/pyr_tile.lef
+
 $(addprefix early-,$(LEVELS)): early-%:
-	$(MAKE) $(EARLY_$*)
+	$(MAKE) $(EARLY_$*) $(EARLY_DEPS_$*)
 	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*)
 
 early: $(addprefix early-,$(LEVELS))
 
 # continuous integration: every step runs, and any failure fails the whole
-CI_STEPS := signoff-pyr_tile signoff-chancel_pyr synth pyr_tile-place eq-place early-pyr_tile \
-  early-chancel_pyr pyr_tile-check
+# The source checks of both levels run beside the layout steps, since they take longest.
+CI_BACKGROUND := signoff-pyr_tile signoff-chancel_pyr
+CI_STEPS := synth pyr_tile-place eq-place early-pyr_tile early-chancel_pyr pyr_tile-check
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(BUILD)/ci
+	@for step in $(CI_BACKGROUND); do \
+	  { $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; \
+	    echo $$? > $(BUILD)/ci/$$step.status; } & \
+	done; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	wait; \
+	for step in $(CI_BACKGROUND); do \
+	  echo "== $$step"; cat $(BUILD)/ci/$$step.log; \
+	  if [ "$$(cat $(BUILD)/ci/$$step.status)" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
