@@ -86,10 +86,19 @@ module pyr_tile
   logic recon;
   logic first;
   logic row_fire;
+  logic row_top;
+  logic row_bottom;
+  logic [2:0] row_base;
+  logic [9:0] row_quotients;
   logic [5:0] step_row;
   logic [1:0] step_word;
   logic [2:0] step_group;
   logic [1:0] ring;
+  logic setup_load;
+  logic [1:0] setup_level;
+  logic [5:0] setup_row;
+  logic [1:0] setup_word;
+  logic [2:0] setup_group;
   logic out_left;
   logic [2:0] out_group;
   logic [(LANES+3)/2*PIXEL_BITS-1:0] reduce_lanes;
@@ -116,10 +125,19 @@ module pyr_tile
     .recon(recon),
     .first(first),
     .row_fire(row_fire),
+    .row_top(row_top),
+    .row_bottom(row_bottom),
+    .row_base(row_base),
+    .row_quotients(row_quotients),
     .step_row(step_row),
     .step_word(step_word),
     .step_group(step_group),
     .ring(ring),
+    .setup_load(setup_load),
+    .setup_level(setup_level),
+    .setup_row(setup_row),
+    .setup_word(setup_word),
+    .setup_group(setup_group),
     .out_left(out_left),
     .out_group(out_group),
     .reduce_lanes(reduce_lanes),
@@ -163,7 +181,10 @@ module pyr_tile
     .store(store),
     .level(level),
     .step_fire(row_fire),
-    .step_row(step_row),
+    .row_top(row_top),
+    .row_bottom(row_bottom),
+    .row_base(row_base),
+    .row_quotients(row_quotients),
     .step_word(step_word),
     .step_group(step_group),
     .out_left(out_left),
@@ -182,6 +203,11 @@ module pyr_tile
     .step_word(step_word),
     .step_group(step_group),
     .ring(ring),
+    .setup_load(setup_load),
+    .setup_level(setup_level),
+    .setup_row(setup_row),
+    .setup_word(setup_word),
+    .setup_group(setup_group),
     .weights(bc_weights),
     .shift(bc_shift),
     .lanes(expand_lanes)

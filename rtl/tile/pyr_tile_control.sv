@@ -21,10 +21,19 @@ module pyr_tile_control
   output logic recon,
   output logic first,
   output logic row_fire,
+  output logic row_top,
+  output logic row_bottom,
+  output logic [2:0] row_base,
+  output logic [9:0] row_quotients,
   output logic [5:0] step_row,
   output logic [1:0] step_word,
   output logic [2:0] step_group,
   output logic [1:0] ring,
+  output logic setup_load,
+  output logic [1:0] setup_level,
+  output logic [5:0] setup_row,
+  output logic [1:0] setup_word,
+  output logic [2:0] setup_group,
   output logic out_left,
   output logic [2:0] out_group,
   input  logic [(LANES+3)/2*PIXEL_BITS-1:0] reduce_lanes,
@@ -76,7 +85,9 @@ module pyr_tile_control
   assign recon = recon_q;
   assign first = first_q;
 
-  // command
+  // command, taken into a register before it acts
+  logic cmd_valid_q;
+  logic [CMD_BITS-1:0] cmd_q;
   logic [3:0] op;
   logic [1:0] op_level;
   logic abort;
@@ -87,10 +98,25 @@ module pyr_tile_control
   logic start_expand;
   logic start_pass;
 
-  assign op = cmd[3:0];
-  assign op_level = cmd[5:4];
-  assign abort = cmd_valid && op == OP_ABORT;
-  assign take = cmd_valid && !abort && kind == IDLE && !ending;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid_q <= 1'b0;
+    end else begin
+      cmd_valid_q <= cmd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cmd_q <= cmd;
+    if (cmd_valid && cmd[3:0] == OP_DECODE) begin
+      decode_gain <= cmd_gain;
+    end
+  end
+
+  assign op = cmd_q[3:0];
+  assign op_level = cmd_q[5:4];
+  assign abort = cmd_valid_q && op == OP_ABORT;
+  assign take = cmd_valid_q && !abort && kind == IDLE && !ending;
   assign start_decode = take && op == OP_DECODE;
   assign start_reduce = take && op == OP_REDUCE && op_level != 2'd3;
   assign start_expand = take && (op == OP_BLEND || (op == OP_RECON && op_level != 2'd3));
@@ -453,15 +479,19 @@ module pyr_tile_control
       decode_start <= start_decode;
       decode_abort <= abort;
 
+      if (cmd_valid) begin
+        done <= 1'b0;
+      end else if (ending) begin
+        done <= 1'b1;
+      end
+
       if (abort) begin
         kind <= IDLE;
         ending <= 1'b1;
-        done <= 1'b0;
       end else if (take) begin
-        done <= 1'b0;
         level_q <= op_level;
         recon_q <= op == OP_RECON;
-        first_q <= cmd[6];
+        first_q <= cmd_q[6];
         if (start_decode) begin
           kind <= DECODE;
         end else if (start_reduce) begin
@@ -476,7 +506,6 @@ module pyr_tile_control
         ending <= 1'b1;
       end else if (ending) begin
         ending <= 1'b0;
-        done <= 1'b1;
       end
 
       // the decode unit raises busy at the edge that takes start
@@ -490,33 +519,77 @@ module pyr_tile_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_decode) begin
-      decode_gain <= cmd_gain;
+  // step counters, with the next position given out so that datapath
+  // selections can be set up a cycle ahead
+  always_comb begin
+    setup_load = start_pass || step_fire;
+    setup_level = start_pass ? op_level : level_q;
+    setup_row = cy;
+    setup_word = ck;
+    setup_group = cg;
+    if (start_pass) begin
+      setup_row = 6'd0;
+      setup_word = 2'd0;
+      setup_group = 3'd0;
+    end else if (step_fire) begin
+      if (!step_last_group) begin
+        setup_group = cg + 3'd1;
+      end else begin
+        setup_group = 3'd0;
+        if (ck != 2'(row_words - 3'd1)) begin
+          setup_word = ck + 2'd1;
+        end else begin
+          setup_word = 2'd0;
+          setup_row = cy + 6'd1;
+        end
+      end
     end
   end
 
-  // step counters
   always_ff @(posedge clk) begin
-    if (!rst_n || abort || start_pass) begin
+    if (!rst_n || abort) begin
       cy <= 6'd0;
       ck <= 2'd0;
       cg <= 3'd0;
       h_valid <= 1'b0;
     end else begin
       h_valid <= reducing && step_fire;
+      cy <= setup_row;
+      ck <= setup_word;
+      cg <= setup_group;
+    end
+  end
 
-      if (step_fire) begin
-        if (!step_last_group) begin
-          cg <= cg + 3'd1;
-        end else begin
-          cg <= 3'd0;
-          if (ck != 2'(row_words - 3'd1)) begin
-            ck <= ck + 2'd1;
-          end else begin
-            ck <= 2'd0;
-            cy <= cy + 6'd1;
-          end
+  // slot of each vertical tap for the next source row, set up ahead so
+  // that the window selection does not wait on the division by five
+  logic row_setup;
+  logic [5:0] following_row;
+  logic [2:0] following_base;
+  logic [1:0] following_quotient [5];
+
+  // a pass starts from row 0, and each row end moves to the row after
+  always_comb begin
+    row_setup = start_pass || (reducing && step_fire && step_row_end);
+    following_row = cy + 6'd1;
+    following_base = 3'((7'(following_row) * 7'd2 + 7'd3) % 7'd5);
+    for (int s = 0; s < 5; s++) begin
+      following_quotient[s] = 2'((7'(following_row) * 7'd2 + 7'((s + 5 - int'(following_base)) % 5) - 7'd2) / 7'd5);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_setup) begin
+      if (start_pass) begin
+        row_top <= 1'b1;
+        row_bottom <= 1'b0;
+        row_base <= 3'd3;
+        row_quotients <= '0;
+      end else begin
+        row_top <= 1'b0;
+        row_bottom <= following_row == 6'(half_rows - 5'd1);
+        row_base <= following_base;
+        for (int s = 0; s < 5; s++) begin
+          row_quotients[2*s +: 2] <= following_quotient[s];
         end
       end
     end

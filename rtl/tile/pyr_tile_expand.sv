@@ -11,6 +11,11 @@ module pyr_tile_expand
   input  logic [1:0] step_word,
   input  logic [2:0] step_group,
   input  logic [1:0] ring,
+  input  logic setup_load,
+  input  logic [1:0] setup_level,
+  input  logic [5:0] setup_row,
+  input  logic [1:0] setup_word,
+  input  logic [2:0] setup_group,
   input  logic [TABLE_BITS-1:0] weights,
   input  logic [SHIFT_BITS-1:0] shift,
   output logic [LANES*PIXEL_BITS-1:0] lanes
@@ -63,29 +68,66 @@ module pyr_tile_expand
     end
   end
 
+  // coarse positions of the next step, set up a cycle ahead
+  logic [4:0] next_start;
+  logic signed [5:0] next_left;
+  logic [3:0] next_coarse_row;
+  logic [1:0] next_base;
+  logic [4:0] next_size;
+  logic [3:0] next_position [SPAN][3];
+  logic [1:0] slot_base;
+  logic [3:0] slot_position [SPAN][3];
+  logic odd_start;
+
+  always_comb begin
+    next_start = 5'(setup_word) * 5'd8 + 5'(setup_group[GROUP_BITS-1:0]) * 5'(LANES);
+    next_left = $signed({2'b00, next_start[4:1]}) - 6'sd1;
+    next_coarse_row = setup_row[4:1];
+    next_base = 2'(next_coarse_row % 4'd3);
+    next_size = 5'd16 >> setup_level;
+
+    for (int u = 0; u < SPAN; u++) begin
+      logic signed [5:0] x;
+      logic [3:0] position;
+
+      x = next_left + 6'(u);
+      if (x < 0) begin
+        position = 4'd1;
+      end else if (x >= $signed({1'b0, next_size})) begin
+        position = 4'(next_size - 5'd2);
+      end else begin
+        position = x[3:0];
+      end
+
+      // for level 3 each coarse slot s shows the extended rows s and s + 3,
+      // in pixels 0 to 5 and 8 to 13
+      for (int s = 0; s < 3; s++) begin
+        if (setup_level == 2'd2) begin
+          next_position[u][s] = {5'(next_coarse_row) + 5'((s + 3 - int'(next_base)) % 3) >= 5'd3, 3'(x + 6'sd1)};
+        end else begin
+          next_position[u][s] = position;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup_load) begin
+      slot_base <= next_base;
+      odd_start <= next_start[0];
+      slot_position <= next_position;
+    end
+  end
+
   // stage 1: coarse window and vertical upsampling
   logic [GROUP_BITS-1:0] group;
-  logic [4:0] start;
-  logic signed [5:0] left;
-  logic [3:0] coarse_row;
-  logic [1:0] slot_base;
-  logic [4:0] size;
-
-  assign group = step_group[GROUP_BITS-1:0];
-  assign start = 5'(step_word) * 5'd8 + 5'(group) * 5'(LANES);
-  assign left = $signed({2'b00, start[4:1]}) - 6'sd1;
-  assign coarse_row = step_row[4:1];
-  assign slot_base = 2'(coarse_row % 4'd3);
-  assign size = 5'd16 >> level;
-
   logic signed [PIXEL_BITS-1:0] upsampled [SPAN];
   logic [2*WORD_BITS-1:0] coarse_slot [3];
   logic [4*WORD_BITS-1:0] fine_slot;
   logic [4*WORD_BITS-1:0] acc_slot;
-  logic [4:0] slot_row [3];
 
-  // for level 3 each coarse slot s shows the extended rows s and s + 3,
-  // in pixels 0 to 5 and 8 to 13, so that both cases share one selection
+  assign group = step_group[GROUP_BITS-1:0];
+
   for (genvar s = 0; s < 3; s++) begin : g_coarse_slot
     logic [2*WORD_BITS-1:0] extended;
 
@@ -98,7 +140,6 @@ module pyr_tile_expand
       end else begin
         coarse_slot[s] = store[s*4*WORD_BITS +: 2*WORD_BITS];
       end
-      slot_row[s] = 5'(coarse_row) + 5'((s + 3 - int'(slot_base)) % 3);
     end
   end
 
@@ -106,33 +147,12 @@ module pyr_tile_expand
   assign acc_slot = store[16*WORD_BITS +: 4*WORD_BITS];
 
   for (genvar u = 0; u < SPAN; u++) begin : g_column
-    logic signed [5:0] x;
-    logic [3:0] position;
-    logic [2:0] border_col;
-    logic [3:0] slot_position [3];
     logic signed [PIXEL_BITS-1:0] slot_pixel [3];
     logic signed [PIXEL_BITS-1:0] coarse [3];
 
     always_comb begin
-      x = left + 6'(u);
-
-      if (x < 0) begin
-        position = 4'd1;
-      end else if (x >= $signed({1'b0, size})) begin
-        position = 4'(size - 5'd2);
-      end else begin
-        position = x[3:0];
-      end
-
-      border_col = 3'(x + 6'sd1);
-
       for (int s = 0; s < 3; s++) begin
-        if (level == 2'd2) begin
-          slot_position[s] = {slot_row[s] >= 5'd3, border_col};
-        end else begin
-          slot_position[s] = position;
-        end
-        slot_pixel[s] = coarse_slot[s][slot_position[s]*PIXEL_BITS +: PIXEL_BITS];
+        slot_pixel[s] = coarse_slot[s][slot_position[u][s]*PIXEL_BITS +: PIXEL_BITS];
       end
 
       for (int d = 0; d < 3; d++) begin
@@ -149,12 +169,12 @@ module pyr_tile_expand
     end
   end
 
-  logic odd_start;
+  logic odd_parity;
   logic signed [PIXEL_BITS-1:0] fine_q [LANES];
   logic signed [PIXEL_BITS-1:0] acc_q [LANES];
 
   always_ff @(posedge clk) begin
-    odd_start <= start[0];
+    odd_parity <= odd_start;
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_fine
@@ -183,10 +203,10 @@ module pyr_tile_expand
     logic signed [PIXEL_BITS-1:0] expanded;
 
     always_comb begin
-      offset = 2'((2'(odd_start) + 2'(l)) >> 1);
+      offset = 2'((2'(odd_parity) + 2'(l)) >> 1);
       if (level == 2'd3) begin
         expanded = '0;
-      end else if (odd_start ^ l[0]) begin
+      end else if (odd_parity ^ l[0]) begin
         expanded = between(upsampled[offset + 1], upsampled[offset + 2]);
       end else begin
         expanded = center(upsampled[offset], upsampled[offset + 1], upsampled[offset + 2]);
@@ -203,7 +223,7 @@ module pyr_tile_expand
     end
   end
 
-  // stage 3: weight lookup, stage 4: multiply, stage 5: accumulate
+  // stage 3: weight lookup, stage 4: multiply, then accumulate
   logic accumulate;
 
   assign accumulate = !recon && !first;
@@ -228,13 +248,12 @@ module pyr_tile_expand
     end
 
     always_ff @(posedge clk) begin
+      weight_q <= weights[index*WEIGHT_BITS +: WEIGHT_BITS];
       if (accumulate) begin
         difference_q <= difference;
-        weight_q <= weights[index*WEIGHT_BITS +: WEIGHT_BITS];
         base_q <= acc2_q[l];
       end else begin
         difference_q <= '0;
-        weight_q <= '0;
         base_q <= result_q[l];
       end
     end

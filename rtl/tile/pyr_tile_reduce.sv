@@ -5,7 +5,10 @@ module pyr_tile_reduce
   input  logic [20*WORD_BITS-1:0] store,
   input  logic [1:0] level,
   input  logic step_fire,
-  input  logic [5:0] step_row,
+  input  logic row_top,
+  input  logic row_bottom,
+  input  logic [2:0] row_base,
+  input  logic [9:0] row_quotients,
   input  logic [1:0] step_word,
   input  logic [2:0] step_group,
   input  logic out_left,
@@ -52,33 +55,18 @@ module pyr_tile_reduce
 
   // vertical pass: source row r sits in slot r mod 5, and narrow levels
   // keep the rows r div 5 apart in the other words of the slot
-  logic [4:0] half;
-  logic top;
-  logic bottom;
-  logic [2:0] base;
   logic [1:0] slot_word [5];
   logic signed [PIXEL_BITS-1:0] vertical [LANES];
   logic [GROUP_BITS-1:0] group;
 
   assign group = step_group[GROUP_BITS-1:0];
-  assign half = 5'd16 >> level;
-  assign top = step_row == 6'd0;
-  assign bottom = step_row == 6'(half - 5'd1);
-  assign base = 3'((7'(step_row) * 7'd2 + 7'd3) % 7'd5);
 
   for (genvar s = 0; s < 5; s++) begin : g_slot
-    logic [5:0] row;
-    logic [2:0] offset;
-    logic [2:0] quotient;
-
     always_comb begin
-      offset = 3'((s + 5 - int'(base)) % 5);
-      row = 6'(7'(step_row) * 7'd2 + 7'(offset) - 7'd2);
-      quotient = 3'(row / 6'd5);
       case (level)
         2'd0: slot_word[s] = step_word;
-        2'd1: slot_word[s] = {quotient[0], step_word[0]};
-        default: slot_word[s] = quotient[1:0];
+        2'd1: slot_word[s] = {row_quotients[2*s], step_word[0]};
+        default: slot_word[s] = row_quotients[2*s +: 2];
       endcase
     end
   end
@@ -106,15 +94,15 @@ module pyr_tile_reduce
       end
 
       for (int t = 0; t < 5; t++) begin
-        tap[t] = slot_pixel[(int'(base) + t) % 5];
+        tap[t] = slot_pixel[(int'(row_base) + t) % 5];
       end
 
       // mirror at the top and bottom edges
-      if (top) begin
+      if (row_top) begin
         tap[0] = tap[4];
         tap[1] = tap[3];
       end
-      if (bottom) begin
+      if (row_bottom) begin
         tap[4] = tap[2];
       end
 
