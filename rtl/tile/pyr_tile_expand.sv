@@ -247,12 +247,15 @@ module pyr_tile_expand
       index = (scaled > 16'd15) ? 4'd15 : scaled[3:0];
     end
 
+    // without an accumulator stream the slot 4 words are stale or unset,
+    // so the weight is forced to zero as well as the difference
     always_ff @(posedge clk) begin
-      weight_q <= weights[index*WEIGHT_BITS +: WEIGHT_BITS];
       if (accumulate) begin
+        weight_q <= weights[index*WEIGHT_BITS +: WEIGHT_BITS];
         difference_q <= difference;
         base_q <= acc2_q[l];
       end else begin
+        weight_q <= '0;
         difference_q <= '0;
         base_q <= result_q[l];
       end
