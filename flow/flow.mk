@@ -4,6 +4,7 @@ FLOW_BUILD ?= build
 FLOW_THREADS ?= $(or $(THREADS),8)
 FLOW_LEVELS := pyr_tile chancel_pyr
 FLOW_STAGES := floorplan pdn gplace place
+FLOW_CORNERS := SS TT FF
 FLOW_LIB := $(filter-out flow/lib/image.tcl,$(wildcard flow/lib/*.tcl))
 OPENROAD ?= openroad
 CONVERT ?= convert
@@ -50,9 +51,15 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# the tile's abstract and timing view, for the top
+# the tile's abstract and a timing view of each corner, for the top
 $(FLOW_BUILD)/pyr_tile/views/pyr_tile.lef: flow/pyr_tile/views.tcl $(FLOW_BUILD)/pyr_tile/place.odb
-	$(call flow_run,pyr_tile,views)
+	@mkdir -p $(FLOW_BUILD)/pyr_tile/logs
+	@for corner in $(FLOW_CORNERS); do \
+	  echo "layout pyr_tile views $$corner"; \
+	  $(flow_env) FLOW_CORNER=$$corner $(PNR) $(PNR_FLAGS) -exit flow/pyr_tile/views.tcl \
+	    > $(FLOW_BUILD)/pyr_tile/logs/views_$$corner.log 2>&1 || \
+	    { tail -n 40 $(FLOW_BUILD)/pyr_tile/logs/views_$$corner.log; exit 1; }; \
+	done
 
 $(FLOW_BUILD)/chancel_pyr/floorplan.odb: $(FLOW_BUILD)/pyr_tile/views/pyr_tile.lef
 

@@ -7,6 +7,7 @@ set kit_tap_distance 25
 set kit_supply_nets {VDD VSS}
 set kit_vts {R L SL}
 set kit_vt_names {R RVT L LVT SL SLVT}
+set kit_corner [setting FLOW_CORNER SS]
 
 # cells that repair and the tree may not pick
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
@@ -21,7 +22,7 @@ set kit_scan_pins {data D scan_in SI scan_enable SE output QN clock CLK}
 set kit_scan_buffer BUFx4_ASAP7_75t_R
 
 proc read_kit {{macro_lefs {}} {macro_libs {}}} {
-  global kit_dir kit_vts kit_vt_names
+  global kit_dir kit_vts kit_vt_names kit_corner
 
   read_lef [file join $kit_dir lef asap7_tech_1x_201209.lef]
   foreach vt $kit_vts {
@@ -32,15 +33,16 @@ proc read_kit {{macro_lefs {}} {macro_libs {}}} {
     read_lef $lef
   }
 
-  # slow corner only until the tree is built
+  # one corner a session, the slow one unless a view of another is written
   set lib_dir [file join $kit_dir lib NLDM]
+  set corner $kit_corner
   foreach vt $kit_vts {
     set name [dict get $kit_vt_names $vt]
-    read_liberty [file join $lib_dir asap7sc7p5t_AO_${name}_SS_nldm_211120.lib.gz]
-    read_liberty [file join $lib_dir asap7sc7p5t_INVBUF_${name}_SS_nldm_220122.lib.gz]
-    read_liberty [file join $lib_dir asap7sc7p5t_OA_${name}_SS_nldm_211120.lib.gz]
-    read_liberty [file join $lib_dir asap7sc7p5t_SIMPLE_${name}_SS_nldm_211120.lib.gz]
-    read_liberty [file join $lib_dir asap7sc7p5t_SEQ_${name}_SS_nldm_220123.lib]
+    read_liberty [file join $lib_dir asap7sc7p5t_AO_${name}_${corner}_nldm_211120.lib.gz]
+    read_liberty [file join $lib_dir asap7sc7p5t_INVBUF_${name}_${corner}_nldm_220122.lib.gz]
+    read_liberty [file join $lib_dir asap7sc7p5t_OA_${name}_${corner}_nldm_211120.lib.gz]
+    read_liberty [file join $lib_dir asap7sc7p5t_SIMPLE_${name}_${corner}_nldm_211120.lib.gz]
+    read_liberty [file join $lib_dir asap7sc7p5t_SEQ_${name}_${corner}_nldm_220123.lib]
   }
   read_liberty [file join $lib_dir fakeram_256x128.lib]
   foreach lib $macro_libs {
