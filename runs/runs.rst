@@ -1,0 +1,85 @@
+Layout runs
+===========
+
+Each row is one layout run of a level. Timing is at the slow corner in functional mode, with ideal
+clocks until the clock tree is built. A blank cell means the stage that gives the figure was not
+reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - `place-first`_ 1
+     - ``pyr_tile``
+     - floorplan, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `place-first`_ 2
+     - ``pyr_tile``
+     - place
+     - -8.5
+     - -19
+     - -9.9
+     - 0
+     -
+     - 3,684
+   * - `place-first`_ 2
+     - ``chancel_pyr``
+     - place
+     - -821.3
+     - -3,839,899
+     - +40.1
+     - 0
+     -
+     - 18,046
+   * - `place-first`_ 3
+     - ``pyr_tile``
+     - place
+     - +12.1
+     - 0
+     - -9.9
+     - 0
+     -
+     - 3,696
+   * - `place-first`_ 3
+     - ``chancel_pyr``
+     - place
+     - -159.4
+     - -6,654
+     - +40.1
+     - 3
+     -
+     - 17,357
+   * - `place-b3536d7`_
+     - ``pyr_tile``
+     - place
+     - +11.2
+     - 0
+     - -8.7
+     - 0
+     -
+     - 3,660
+   * - `place-b3536d7`_
+     - ``chancel_pyr``
+     - place
+     - -102.5
+     - -395
+     - -5.1
+     - 0
+     -
+     - 16,488
+
+.. _place-first: place-first.rst
+.. _place-b3536d7: place-b3536d7.rst
