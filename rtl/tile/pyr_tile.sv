@@ -200,7 +200,6 @@ module pyr_tile
     .recon(recon),
     .first(first),
     .step_row(step_row),
-    .step_word(step_word),
     .step_group(step_group),
     .ring(ring),
     .setup_load(setup_load),

@@ -8,7 +8,6 @@ module pyr_tile_expand
   input  logic recon,
   input  logic first,
   input  logic [5:0] step_row,
-  input  logic [1:0] step_word,
   input  logic [2:0] step_group,
   input  logic [1:0] ring,
   input  logic setup_load,
