@@ -203,8 +203,16 @@ Tile ports
      - read data, in request order
 
 Command ops are 0 ``NOP``, 1 ``DECODE``, 2 ``REDUCE``, 3 ``BLEND``, 4 ``RECON`` and 5 ``ABORT``.
-``ABORT`` empties the window and returns the tile to idle; read data that arrives while the tile is
-idle is dropped. A tile never has more than four reads outstanding.
+``done`` is high out of reset, falls at the edge that takes any command and rises one edge after the
+pass's last request has left; a command that does no work (``NOP``, ``ABORT``, an unknown op)
+returns ``done`` two edges later. A command other than ``ABORT`` that arrives while a pass runs is
+ignored. ``ABORT`` empties the window and returns the tile to idle; at most one request leaves at the
+edge that takes it and none after, and read data still outstanding is counted in and dropped. A tile
+never has more than four reads outstanding, and its writes take the port ahead of its reads.
+``bc_gain`` is captured with ``DECODE``; ``bc_weights`` and ``bc_shift`` are read throughout a
+``BLEND`` pass and must stay stable during it. ``BLEND`` 2 and ``RECON`` 2 read the tile's own two
+level-3 words from the bank and take only the 20 border pixels from the halo broadcast, which the
+tile captures whenever ``bc_halo_valid`` is high.
 
 Stall
 -----
