@@ -247,8 +247,9 @@ twice as soon as a stall holds T.
 Decisions
 ---------
 
-The design specification is silent on the following points, and the models take these rules. The
-crossbar RTL and the tile must follow them.
+The models take the rules below. The rules for ``done`` and for read data after ``ABORT`` agree with
+the design specification (section Tile ports). The others are not stated there, and the crossbar RTL
+must follow them.
 
 .. list-table::
    :header-rows: 1
@@ -278,8 +279,9 @@ The first rule comes from a counterexample. In ``msg_done_early``, tile 1 writes
 raises ``done`` while the second write is still in O. T and the queue are empty, so the sequencer
 sees every ``done`` and an idle crossbar, starts the halo pass, and the output unit reads the first
 value. In ``msg_abort_early``, a tile takes ``ABORT`` with a read in O, and the next command finds the
-read still outstanding. The sequencer cannot see O, so the fix belongs in the tile, and both runs
-pass with it (``msg``).
+read still outstanding. The sequencer cannot see O, so the fix belongs in the tile. Both runs pass
+with it (``msg``), and a ``done`` that rises one edge after the last request has left O, as the tile's
+rules state, meets it.
 
 Not modelled
 ------------
