@@ -99,8 +99,9 @@ Passes
 ------
 
 The sequencer sends one command to all tiles at once and waits until every tile has raised ``done``
-and the crossbar is idle (no request in a tile-side register or queue, no read in flight and no read
-data waiting). A super-block of F frames runs:
+and the crossbar is idle (no tile-side register holding a request not yet pushed, no request in a
+queue, no read in flight and no read data waiting). It samples ``done`` only once its command has
+reached the tiles, two edges after it is issued, since the broadcast register lies between them. A super-block of F frames runs:
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +247,9 @@ a cycle in slot order. D falls when no bank conflicts and no queue holds two ent
 takes the same three cycles. A queue receives at most three requests after its head loses, so four
 entries are enough. Read data goes from the bank through a return register into a four-entry return
 queue for each port, whose head is the tile's ``rsp_data``; it is popped at the frozen domain's
-enabled edges.
+enabled edges. Four entries are needed because a tile has at most four reads outstanding, and all
+four can return while the tile is frozen. The crossbar model check confirms both depths and shows
+three entries overflowing in each.
 
 Clocks, resets and test
 -----------------------
