@@ -2,6 +2,10 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 open_stage gplace
 
+# the scan_en tree was held through timing-driven placement; its long upper nets need repair now
+unset_dont_touch [get_nets scan_en_tree_*]
+unset_dont_touch [get_cells scan_en_tree_*]
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
