@@ -81,5 +81,25 @@ reached.
      -
      - 16,488
 
+   * - `place-scan-tree`_
+     - ``pyr_tile``
+     - place
+     - +13.6
+     - 0
+     - -8.7
+     - 0
+     -
+     - 3,625
+   * - `place-scan-tree`_
+     - ``chancel_pyr``
+     - place
+     - -151.5
+     - -2,693
+     - -6.7
+     - 0
+     -
+     - 16,265
+
 .. _place-first: place-first.rst
 .. _place-b3536d7: place-b3536d7.rst
+.. _place-scan-tree: place-scan-tree.rst
