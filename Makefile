@@ -131,11 +131,8 @@ signoff-lock-design-bench: $(addprefix signoff-,$(LEVELS))
 EARLY_pyr_tile ?= $(BUILD)/pyr_tile/place.def
 EARLY_chancel_pyr ?= $(BUILD)/chancel_pyr/synth/chancel_pyr.v
 
-# the top is judged against the tile's timing view
-EARLY_DEPS_chancel_pyr ?= $(BUILD)/pyr_tile/views/pyr_tile.lef
-
 $(addprefix early-,$(LEVELS)): early-%:
-	$(MAKE) $(EARLY_$*) $(EARLY_DEPS_$*)
+	$(MAKE) $(EARLY_$*)
 	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*)
 
 early: $(addprefix early-,$(LEVELS))
