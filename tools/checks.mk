@@ -89,8 +89,73 @@ checks-slvt-bad:
 	  echo "BAD-INPUT FAIL the SLVT share passed a netlist of 40% SLVT cells"; exit 1; \
 	else echo "BAD-INPUT PASS the SLVT share failed a netlist of 40% SLVT cells"; fi
 
-CHECKS := checks-reset-x checks-slvt
-CHECKS_BAD := checks-reset-x-bad checks-slvt-bad
+# scan shift simulation on netlists written from the layout databases
+checks_db = $(firstword $(wildcard $(addprefix $(CHECKS_BUILD)/$1/,final.odb route.odb place.odb)))
+TILE_DB ?= $(call checks_db,pyr_tile)
+TOP_DB ?= $(call checks_db,chancel_pyr)
+TILE_SCAN_NETLIST ?= $(CHECKS_DIR)/netlists/pyr_tile.v
+TOP_SCAN_NETLIST ?= $(CHECKS_DIR)/netlists/chancel_pyr.v
+KIT_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+.PHONY: checks-scan checks-scan-bad checks-scan-pyr_tile checks-scan-chancel_pyr
+
+$(CHECKS_DIR)/netlists/pyr_tile.v: $(TILE_DB)
+$(CHECKS_DIR)/netlists/chancel_pyr.v: $(TOP_DB)
+$(CHECKS_DIR)/netlists/%.v:
+	@test -n "$<" || { echo "SCAN-SHIFT FAIL no layout database of $*"; exit 1; }
+	@mkdir -p $(@D)
+	@printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL* FILLER* DECAP*} %s\n' $< $@ > $(@D)/$*.tcl
+	@$(PNR) $(PNR_FLAGS) -exit $(@D)/$*.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+# $(call scan_run,NAME,TRACE_ARGS,NETLISTS)
+# The tracer's verdict is kept and the simulation still runs, so a broken chain shows in both.
+define scan_run
+	@mkdir -p $(CHECKS_DIR)/scan/$1
+	@$(PYTHON) scripts/checks/scan_chains.py $2 $(addprefix --lef ,$(KIT_LEFS)) \
+	  --dut $(CHECKS_DIR)/scan/$1/scan_dut.svh --list $(CHECKS_DIR)/scan/$1/chains.txt \
+	  > $(CHECKS_DIR)/scan/$1/trace.log 2>&1; \
+	traced=$$?; cat $(CHECKS_DIR)/scan/$1/trace.log; \
+	test -f $(CHECKS_DIR)/scan/$1/scan_dut.svh || exit 1; \
+	$(POPPY) sim --timescale 1ns/1ps --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
+	  --seed 1 -nospecify -I $(CHECKS_DIR)/scan/$1 $3 $(CHECKS_CELLS) $(CHECKS_BANK_MODEL) \
+	  scripts/checks/scan_shift_tb.sv --top scan_shift_tb > $(CHECKS_DIR)/scan/$1/shift.log 2>&1; \
+	shifted=$$?; grep -h '^scan-shift\|^SCAN-SHIFT' $(CHECKS_DIR)/scan/$1/shift.log; \
+	grep -q '^SCAN-SHIFT PASS' $(CHECKS_DIR)/scan/$1/shift.log || \
+	  { grep -q '^SCAN-SHIFT' $(CHECKS_DIR)/scan/$1/shift.log || \
+	    echo "SCAN-SHIFT FAIL no verdict, see $(CHECKS_DIR)/scan/$1/shift.log"; exit 1; }; \
+	test $$traced -eq 0 && test $$shifted -eq 0
+endef
+
+checks-scan-pyr_tile: $(TILE_SCAN_NETLIST) $(CHECKS_CELLS)
+	$(call scan_run,pyr_tile,--netlist $(TILE_SCAN_NETLIST) --module pyr_tile,$(TILE_SCAN_NETLIST))
+
+checks-scan-chancel_pyr: $(TOP_SCAN_NETLIST) $(TILE_SCAN_NETLIST) $(CHECKS_CELLS)
+	$(call scan_run,chancel_pyr,--netlist $(TOP_SCAN_NETLIST) --module chancel_pyr \
+	  --block pyr_tile=$(TILE_SCAN_NETLIST),$(TOP_SCAN_NETLIST) $(TILE_SCAN_NETLIST))
+
+checks-scan:
+	@failed=0; for level in pyr_tile chancel_pyr; do \
+	  $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-scan-$$level || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "SCAN PASS every chain of both levels shifts intact"; \
+	else echo "SCAN FAIL $$failed of 2 levels"; exit 1; fi
+
+# the bad input: the tile with one flop's scan input cut
+checks-scan-bad: $(TILE_SCAN_NETLIST) $(CHECKS_CELLS)
+	@mkdir -p $(CHECKS_DIR)/scan_bad
+	@$(PYTHON) tests/checks/cut_scan.py $(TILE_SCAN_NETLIST) $(CHECKS_DIR)/scan_bad/pyr_tile.v
+	@if $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-scan-cut \
+	    TILE_SCAN_NETLIST=$(CHECKS_DIR)/scan_bad/pyr_tile.v; then \
+	  echo "BAD-INPUT FAIL the scan shift passed a tile with a cut chain"; exit 1; \
+	else echo "BAD-INPUT PASS the scan shift failed a tile with a cut chain"; fi
+
+.PHONY: checks-scan-cut
+checks-scan-cut: $(CHECKS_CELLS)
+	$(call scan_run,pyr_tile_cut,--netlist $(TILE_SCAN_NETLIST) --module pyr_tile,$(TILE_SCAN_NETLIST))
+
+CHECKS := checks-reset-x checks-slvt checks-scan
+CHECKS_BAD := checks-reset-x-bad checks-slvt-bad checks-scan-bad
 
 # every check runs, and any failure fails the whole
 checks:
