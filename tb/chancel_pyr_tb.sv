@@ -66,7 +66,7 @@ module chancel_pyr_tb;
     logic [15:0] header;
     logic [15:0] data;
     int tag;
-    bit held;
+    int held_until;
     bit expect_idle;
   } ring_packet_t;
 
@@ -196,6 +196,7 @@ module chancel_pyr_tb;
   int outcome [MAX_SUPERBLOCKS];
   longint superblock_start_cycle [MAX_SUPERBLOCKS];
   longint superblock_last_beat_cycle [MAX_SUPERBLOCKS];
+  longint superblock_end_cycle [MAX_SUPERBLOCKS];
   longint frame_first_cycle [MAX_FRAMES];
   bit frame_seen [MAX_FRAMES];
   int complete_order [MAX_SUPERBLOCKS];
@@ -242,8 +243,9 @@ module chancel_pyr_tb;
   bit ring_release_now;
   int ring_reset_hold;
   bit ring_reset_done;
-  longint held_after_superblock;
   bit held_tested;
+  logic [15:0] future [256];
+  int probe_next;
 
   // reporting
 
@@ -362,6 +364,13 @@ module chancel_pyr_tb;
     if (!$value$plusargs("lanes=%d", lanes)) lanes = 2;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
+    // runs start the held-write probes at different registers, so that together they cover all seven
+    case (test_name)
+      "backtoback": probe_next = 2;
+      "extremes": probe_next = 4;
+      "malformed": probe_next = 5;
+      default: probe_next = 0;
+    endcase
 
     mode_figures = (test_name == "workload");
     mode_tail = (test_name == "workload" || test_name == "backtoback");
@@ -413,6 +422,7 @@ module chancel_pyr_tb;
       outcome[i] = RUNNING;
       superblock_start_cycle[i] = -1;
       superblock_last_beat_cycle[i] = -1;
+      superblock_end_cycle[i] = -1;
       complete_order[i] = -1;
     end
     resets_released = 1'b0;
@@ -470,7 +480,7 @@ module chancel_pyr_tb;
     ring_expected.delete();
     tx_active = 1'b0;
     tx_data_phase = 1'b0;
-    tx_packet = '{header: '0, data: '0, tag: -1, held: 1'b0, expect_idle: 1'b0};
+    tx_packet = '{header: '0, data: '0, tag: -1, held_until: -1, expect_idle: 1'b0};
     ring_in_taken = 1'b0;
     ring_out_taken = 1'b0;
     ring_out_hold = 1'b0;
@@ -489,8 +499,9 @@ module chancel_pyr_tb;
     ring_release_now = 1'b0;
     ring_reset_hold = 0;
     ring_reset_done = 1'b0;
-    held_after_superblock = -1;
     held_tested = 1'b0;
+    for (int address = 0; address < 256; address++) future[address] = reset_value(8'(address));
+    probe_next = 0;
   endtask
 
   // irq flags
@@ -581,6 +592,7 @@ module chancel_pyr_tb;
     errors_seen++;
     $display("beat %0d is a stream error (%s) at clk cycle %0d", number, reason, cycle);
     outcome[superblock_index] = ABANDONED;
+    superblock_end_cycle[superblock_index] = cycle;
     discarding = 1'b1;
     if (copy_state == COPY_PENDING) copy_event(COPY_UNKNOWN);
     event_error();
@@ -592,6 +604,7 @@ module chancel_pyr_tb;
     index = superblock_index;
     outcome[index] = COMPLETE;
     superblock_last_beat_cycle[index] = cycle;
+    superblock_end_cycle[index] = cycle;
     complete_order[complete_count] = index;
     complete_count++;
     out_available += SUPERBLOCK_BEATS;
@@ -814,7 +827,10 @@ module chancel_pyr_tb;
         if (out_valid !== 1'b0) fail("out_valid did not fall with rst_n");
         if (irq !== 1'b0) fail("irq did not fall with rst_n");
         $display("core reset at clk cycle %0d with beat %0d offered", cycle + 1, in_index);
-        if (superblock_index >= 0 && outcome[superblock_index] == RUNNING) outcome[superblock_index] = RESET;
+        if (superblock_index >= 0 && outcome[superblock_index] == RUNNING) begin
+          outcome[superblock_index] = RESET;
+          superblock_end_cycle[superblock_index] = cycle;
+        end
         discarding = 1'b1;
         clear_tiles();
         flags_reset();
@@ -844,9 +860,12 @@ module chancel_pyr_tb;
   // ring side
 
   task automatic ring_push(input logic [15:0] header_word, input logic [15:0] data_word,
-                           input bit held, input bit expect_idle, output int tag);
+                           input int held_until, input bit expect_idle, output int tag);
     ring_packet_t packet;
     tag = -1;
+    // value of each register once every queued write is done
+    if (header_word[15:14] == OP_WRITE && header_word[13:8] == NODE && field_mask(header_word[7:0]) != 0)
+      future[header_word[7:0]] = data_word & field_mask(header_word[7:0]);
     if (header_word[15:14] == OP_READ && header_word[13:8] == NODE) begin
       tag = reads_issued;
       reads_issued++;
@@ -854,7 +873,7 @@ module chancel_pyr_tb;
     packet.header = header_word;
     packet.data = data_word;
     packet.tag = tag;
-    packet.held = held;
+    packet.held_until = held_until;
     packet.expect_idle = expect_idle;
     tx_queue.push_back(packet);
     packets_pushed++;
@@ -862,11 +881,11 @@ module chancel_pyr_tb;
 
   task automatic ring_write(input logic [7:0] address, input logic [15:0] data);
     int tag;
-    ring_push(header(OP_WRITE, NODE, address), data, 1'b0, 1'b0, tag);
+    ring_push(header(OP_WRITE, NODE, address), data, -1, 1'b0, tag);
   endtask
 
   task automatic ring_read(input logic [7:0] address, output int tag);
-    ring_push(header(OP_READ, NODE, address), 16'($urandom()), 1'b0, 1'b0, tag);
+    ring_push(header(OP_READ, NODE, address), 16'($urandom()), -1, 1'b0, tag);
   endtask
 
   task automatic ring_read_only(input logic [7:0] address);
@@ -882,7 +901,7 @@ module chancel_pyr_tb;
     node = 6'($urandom_range(63, 0));
     // op 2 and 3 pass even when they name this node
     if (node == NODE && op < OP_RESPONSE) node = node ^ 6'h01;
-    ring_push(header(op, node, 8'($urandom())), 16'($urandom()), 1'b0, 1'b0, tag);
+    ring_push(header(op, node, 8'($urandom())), 16'($urandom()), -1, 1'b0, tag);
   endtask
 
   task automatic wait_read(input int tag, output logic [15:0] value);
@@ -895,10 +914,11 @@ module chancel_pyr_tb;
     logic [7:0] address;
     address = tx_packet.header[7:0];
     if (!tx_data_phase) begin
-      if (tx_packet.held) begin
-        if (superblock_last_beat_cycle[held_after_superblock] < 0)
+      if (tx_packet.held_until >= 0) begin
+        if (superblock_end_cycle[tx_packet.held_until] < 0)
           fail("the ring took a word behind a write that the pending copy must hold");
-        $display("word behind the held write taken at ring cycle %0d", ring_cycle);
+        $display("read of %02h behind a held write taken at ring cycle %0d", tx_packet.header[7:0],
+                 ring_cycle);
       end
 
       // the header tells what leaves the node
@@ -1054,7 +1074,7 @@ module chancel_pyr_tb;
       if (tx_active && (ring_release_now || !chance(ring_gap_percent))) begin
         ring_in_valid = 1'b1;
         ring_in_data = tx_data_phase ? tx_packet.data : tx_packet.header;
-        if (tx_packet.held && superblock_last_beat_cycle[held_after_superblock] < 0)
+        if (tx_packet.held_until >= 0 && superblock_end_cycle[tx_packet.held_until] < 0)
           held_tested = 1'b1;
       end else begin
         ring_in_valid = 1'b0;
@@ -1071,6 +1091,7 @@ module chancel_pyr_tb;
     ring_out_hold = 1'b0;
     reads_answered = reads_issued;
     reset_shadow();
+    for (int address = 0; address < 256; address++) future[address] = shadow[address];
     copy_event(COPY_UNKNOWN);
     holds_changed_at = $realtime + 3 * ring_period_ns;
   endtask
@@ -1168,8 +1189,22 @@ module chancel_pyr_tb;
     end
   endtask
 
+  // a configuration write behind a commit during a running super-block is held until it ends;
+  // the probe rewrites the register's own value and reads it back
+  task automatic probe_held_write(input int running);
+    logic [7:0] probes [7] = '{ADDRESS_FRAMES, ADDRESS_GAIN, ADDRESS_GAIN + 8'd7, ADDRESS_SHIFT,
+                               ADDRESS_SHIFT + 8'd3, ADDRESS_WEIGHT, ADDRESS_WEIGHT + 8'd63};
+    logic [7:0] address;
+    int tag;
+    address = probes[probe_next % 7];
+    probe_next++;
+    ring_write(address, future[address]);
+    ring_push(header(OP_READ, NODE, address), 16'($urandom()), running, 1'b0, tag);
+  endtask
+
   task automatic commit(input int index);
     ring_write(ADDRESS_COMMIT, 16'($urandom()));
+    if (index > 0 && outcome[index - 1] == RUNNING) probe_held_write(index - 1);
     poll_commit();
     copy_frames[index] = int'(shadow[ADDRESS_FRAMES][2:0]) + 1;
   endtask
@@ -1223,13 +1258,11 @@ module chancel_pyr_tb;
     ring_foreign();
 
     // a write during the pending copy is carried out after it, and the ring stops behind it
-    wait (packets_done == packets_pushed);
-    held_after_superblock = 0;
     gain_address = ADDRESS_GAIN;
-    gain_before = shadow[gain_address];
+    gain_before = future[gain_address];
     ring_write(gain_address, gain_before ^ 16'h00a5);
-    ring_push(header(OP_READ, NODE, gain_address), 16'h0000, 1'b1, 1'b0, tag);
-    ring_push(header(OP_READ, NODE, ADDRESS_STATUS), 16'h0000, 1'b0, 1'b1, tag);
+    ring_push(header(OP_READ, NODE, gain_address), 16'h0000, 0, 1'b0, tag);
+    ring_push(header(OP_READ, NODE, ADDRESS_STATUS), 16'h0000, -1, 1'b1, tag);
     ring_foreign();
 
     // the ring registers keep what was written
