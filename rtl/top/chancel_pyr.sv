@@ -307,8 +307,8 @@ module chancel_pyr
   logic [TILE_SCAN_CHAINS-1:0] tile_scan_in;
   logic [TILE_SCAN_CHAINS-1:0] tile_scan_out;
 
-  // chain c runs through tile chains CHAIN_TILES c onwards; the top's own flops and the
-  // ends of the chains are stitched in layout
+  // chain c feeds three tile chains in order; the top's own flops and the chain ends are
+  // stitched in layout
   for (genvar j = 0; j < TILE_SCAN_CHAINS; j++) begin : g_chain
     if (j % CHAIN_TILES == 0) begin : g_head
       assign tile_scan_in[j] = scan_in[j / CHAIN_TILES];
