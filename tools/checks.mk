@@ -90,7 +90,7 @@ checks-slvt-bad:
 	else echo "BAD-INPUT PASS the SLVT share failed a netlist of 40% SLVT cells"; fi
 
 # scan shift simulation on netlists written from the layout databases
-checks_db = $(firstword $(wildcard $(addprefix $(CHECKS_BUILD)/$1/,final.odb route.odb place.odb)))
+checks_db = $(firstword $(wildcard $(addprefix $(CHECKS_BUILD)/$1/,final.odb route.odb cts.odb place.odb)))
 TILE_DB ?= $(call checks_db,pyr_tile)
 TOP_DB ?= $(call checks_db,chancel_pyr)
 TILE_SCAN_NETLIST ?= $(CHECKS_DIR)/netlists/pyr_tile.v
@@ -154,8 +154,83 @@ checks-scan-bad: $(TILE_SCAN_NETLIST) $(CHECKS_CELLS)
 checks-scan-cut: $(CHECKS_CELLS)
 	$(call scan_run,pyr_tile_cut,--netlist $(TILE_SCAN_NETLIST) --module pyr_tile,$(TILE_SCAN_NETLIST))
 
-CHECKS := checks-reset-x checks-slvt checks-scan
-CHECKS_BAD := checks-reset-x-bad checks-slvt-bad checks-scan-bad
+# flat timing of the top with twelve tile netlists, at the slow and fast corners
+TIMING_PROGRAM ?= $(PNR)
+TIMING_FLAGS ?= -no_init -no_splash -threads $(CHECKS_THREADS)
+LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
+checks_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+  $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$1_nldm_*.lib*))))) \
+  $(LIB_DIR)/fakeram_256x128.lib
+TIMING_TOP_NETLIST ?= $(TOP_SCAN_NETLIST)
+TIMING_TILE_NETLIST ?= $(TILE_SCAN_NETLIST)
+TIMING_SDC ?= constraints/chancel_pyr.func.sdc
+
+# extracted parasitics once routed, else placement estimates written from the databases
+TOP_SPEF ?= $(wildcard $(CHECKS_BUILD)/chancel_pyr/final.spef)
+TILE_SPEF ?= $(wildcard $(CHECKS_BUILD)/pyr_tile/final.spef)
+TIMING_PARASITICS := $(if $(and $(TOP_SPEF),$(TILE_SPEF)),extracted,placement estimates)
+TIMING_TOP_SPEF := $(or $(TOP_SPEF),$(CHECKS_DIR)/spef/chancel_pyr.spef)
+TIMING_TILE_SPEF := $(or $(TILE_SPEF),$(CHECKS_DIR)/spef/pyr_tile.spef)
+
+# clocks are ideal until the top has a clock tree
+TIMING_CLOCKS ?= $(if $(filter place.odb gplace.odb,$(notdir $(TOP_DB))),ideal,propagated)
+
+.PHONY: checks-timing checks-timing-bad
+
+$(CHECKS_DIR)/spef/pyr_tile.spef: $(TILE_DB)
+$(CHECKS_DIR)/spef/chancel_pyr.spef: $(TOP_DB)
+$(CHECKS_DIR)/spef/%.spef:
+	@test -n "$<" || { echo "FLAT-TIMING FAIL no layout database of $*"; exit 1; }
+	@mkdir -p $(@D)
+	@CHECKS_DB=$< CHECKS_SPEF=$@ CHECKS_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  CHECKS_LIBS="$(call checks_libs,SS) $(wildcard $(CHECKS_BUILD)/pyr_tile/views/pyr_tile_ss.lib)" \
+	  $(PNR) $(PNR_FLAGS) -exit scripts/checks/estimate_spef.tcl > $(@D)/$*.log 2>&1 || \
+	  { tail -20 $(@D)/$*.log; exit 1; }
+
+# $(call timing_run,LOG,ENVIRONMENT)
+define timing_run
+	@mkdir -p $(dir $1)
+	@CHECKS_LIBS_SS="$(call checks_libs,SS)" CHECKS_LIBS_FF="$(call checks_libs,FF)" $2 \
+	  $(TIMING_PROGRAM) $(TIMING_FLAGS) -exit scripts/checks/flat_timing.tcl > $1 2>&1; \
+	grep -h '^flat-timing: .*\(worst\|spread\|clocks\|parasitics\|instances\)' $1; \
+	verdict=$$(grep -h '^FLAT-TIMING' $1 | tail -1); \
+	echo "$${verdict:-FLAT-TIMING FAIL no verdict, see $1}"; \
+	echo "$$verdict" | grep -q '^FLAT-TIMING PASS'
+endef
+
+checks-timing: $(TIMING_TOP_NETLIST) $(TIMING_TILE_NETLIST) $(TIMING_TOP_SPEF) $(TIMING_TILE_SPEF)
+	$(call timing_run,$(CHECKS_DIR)/timing/flat.log,CHECKS_TOP_NETLIST=$(TIMING_TOP_NETLIST) \
+	  CHECKS_TILE_NETLIST=$(TIMING_TILE_NETLIST) CHECKS_TOP_SPEF=$(TIMING_TOP_SPEF) \
+	  CHECKS_TILE_SPEF=$(TIMING_TILE_SPEF) CHECKS_SDC=$(TIMING_SDC) \
+	  CHECKS_PARASITICS="$(TIMING_PARASITICS)" CHECKS_CLOCKS=$(TIMING_CLOCKS))
+
+# A small hierarchy of two tiles must pass, and fail with a slow clock branch
+# into one tile or a slow broadcast path.
+TINY_TIMING = CHECKS_TOP_MODULE=$1 CHECKS_TILE_MODULE=tiny_tile CHECKS_TILE_STALL=stall_q \
+  CHECKS_TILE_NETLIST=tests/checks/flat/tiny_tile.v CHECKS_TOP_NETLIST=tests/checks/flat/$1.v \
+  CHECKS_SDC=tests/checks/flat/tiny.sdc CHECKS_CLOCKS=propagated
+
+.PHONY: timing-tiny timing-tiny-skew timing-tiny-slow
+timing-tiny:
+	$(call timing_run,$(CHECKS_DIR)/timing_bad/tiny_top.log,$(call TINY_TIMING,tiny_top))
+timing-tiny-skew:
+	$(call timing_run,$(CHECKS_DIR)/timing_bad/tiny_top_skew.log,$(call TINY_TIMING,tiny_top_skew))
+timing-tiny-slow:
+	$(call timing_run,$(CHECKS_DIR)/timing_bad/tiny_top_slow.log,$(call TINY_TIMING,tiny_top_slow))
+
+checks-timing-bad:
+	@$(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) timing-tiny || \
+	  { echo "BAD-INPUT FAIL flat timing failed the small hierarchy that meets timing"; exit 1; }
+	@! $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) timing-tiny-skew || \
+	  { echo "BAD-INPUT FAIL flat timing passed a tile clocked 12 buffers late"; exit 1; }
+	@grep -q 'skew .* over the' $(CHECKS_DIR)/timing_bad/tiny_top_skew.log || \
+	  { echo "BAD-INPUT FAIL flat timing did not see the skew of a tile clocked 12 buffers late"; exit 1; }
+	@! $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) timing-tiny-slow || \
+	  { echo "BAD-INPUT FAIL flat timing passed a broadcast path through 120 inverters"; exit 1; }
+	@echo "BAD-INPUT PASS flat timing failed a late tile clock and a slow broadcast path, and passed the small hierarchy"
+
+CHECKS := checks-reset-x checks-slvt checks-scan checks-timing
+CHECKS_BAD := checks-reset-x-bad checks-slvt-bad checks-scan-bad checks-timing-bad
 
 # every check runs, and any failure fails the whole
 checks:
