@@ -54,6 +54,41 @@ module pyr_tile
     .gated_clk(tile_clk)
   );
 
+  // broadcast input register, on the tile clock ahead of any logic, because the
+  // top's one broadcast register takes about 500 ps to reach the far tiles
+  logic cmd_valid_q;
+  logic [CMD_BITS-1:0] cmd_q;
+  logic [GAIN_BITS-1:0] gain_q;
+  logic [TABLE_BITS-1:0] weights_q;
+  logic [SHIFT_BITS-1:0] shift_q;
+  logic halo_valid_q;
+  logic [4:0] halo_index_q;
+  logic [WORD_BITS-1:0] halo_data_q;
+  logic beat_valid_q;
+  logic [BEAT_BITS-1:0] beat_data_q;
+
+  always_ff @(posedge tile_clk) begin
+    if (!rst_n) begin
+      cmd_valid_q <= 1'b0;
+      halo_valid_q <= 1'b0;
+      beat_valid_q <= 1'b0;
+    end else begin
+      cmd_valid_q <= bc_cmd_valid;
+      halo_valid_q <= bc_halo_valid;
+      beat_valid_q <= bc_beat_valid;
+    end
+  end
+
+  always_ff @(posedge tile_clk) begin
+    cmd_q <= bc_cmd;
+    gain_q <= bc_gain;
+    weights_q <= bc_weights;
+    shift_q <= bc_shift;
+    halo_index_q <= bc_halo_index;
+    halo_data_q <= bc_halo_data;
+    beat_data_q <= bc_beat_data;
+  end
+
   // decode unit
   logic decode_start;
   logic decode_abort;
@@ -67,8 +102,8 @@ module pyr_tile
     .clk(tile_clk),
     .rst_n(rst_n),
     .tile_id(tile_id),
-    .beat_valid(bc_beat_valid),
-    .beat_data(bc_beat_data),
+    .beat_valid(beat_valid_q),
+    .beat_data(beat_data_q),
     .beat_credit(beat_credit),
     .start(decode_start),
     .abort(decode_abort),
@@ -107,9 +142,10 @@ module pyr_tile
   pyr_tile_control u_control (
     .clk(tile_clk),
     .rst_n(rst_n),
-    .cmd_valid(bc_cmd_valid),
-    .cmd(bc_cmd),
-    .cmd_gain(bc_gain),
+    .port_cmd_valid(bc_cmd_valid),
+    .cmd_valid(cmd_valid_q),
+    .cmd(cmd_q),
+    .cmd_gain(gain_q),
     .done(done),
     .decode_start(decode_start),
     .decode_abort(decode_abort),
@@ -169,9 +205,9 @@ module pyr_tile
     .run(run),
     .scan_en(scan_en),
     .tile_id(tile_id),
-    .halo_valid(bc_halo_valid),
-    .halo_index(bc_halo_index),
-    .halo_data(bc_halo_data),
+    .halo_valid(halo_valid_q),
+    .halo_index(halo_index_q),
+    .halo_data(halo_data_q),
     .image(halo)
   );
 
@@ -207,8 +243,8 @@ module pyr_tile
     .setup_row(setup_row),
     .setup_word(setup_word),
     .setup_group(setup_group),
-    .weights(bc_weights),
-    .shift(bc_shift),
+    .weights(weights_q),
+    .shift(shift_q),
     .lanes(expand_lanes)
   );
 

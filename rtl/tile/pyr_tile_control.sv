@@ -3,6 +3,7 @@ module pyr_tile_control
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic port_cmd_valid,
   input  logic cmd_valid,
   input  logic [CMD_BITS-1:0] cmd,
   input  logic [GAIN_BITS-1:0] cmd_gain,
@@ -85,9 +86,7 @@ module pyr_tile_control
   assign recon = recon_q;
   assign first = first_q;
 
-  // command, taken into a register before it acts
-  logic cmd_valid_q;
-  logic [CMD_BITS-1:0] cmd_q;
+  // command from the input register
   logic [3:0] op;
   logic [1:0] op_level;
   logic abort;
@@ -98,29 +97,20 @@ module pyr_tile_control
   logic start_expand;
   logic start_pass;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cmd_valid_q <= 1'b0;
-    end else begin
-      cmd_valid_q <= cmd_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    cmd_q <= cmd;
-    if (cmd_valid && cmd[3:0] == OP_DECODE) begin
-      decode_gain <= cmd_gain;
-    end
-  end
-
-  assign op = cmd_q[3:0];
-  assign op_level = cmd_q[5:4];
-  assign abort = cmd_valid_q && op == OP_ABORT;
-  assign take = cmd_valid_q && !abort && kind == IDLE && !ending;
+  assign op = cmd[3:0];
+  assign op_level = cmd[5:4];
+  assign abort = cmd_valid && op == OP_ABORT;
+  assign take = cmd_valid && !abort && kind == IDLE && !ending;
   assign start_decode = take && op == OP_DECODE;
   assign start_reduce = take && op == OP_REDUCE && op_level != 2'd3;
   assign start_expand = take && (op == OP_BLEND || (op == OP_RECON && op_level != 2'd3));
   assign start_pass = start_decode || start_reduce || start_expand;
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid && op == OP_DECODE) begin
+      decode_gain <= cmd_gain;
+    end
+  end
 
   // pass shape
   logic reducing;
@@ -463,6 +453,13 @@ module pyr_tile_control
       || (kind == DECODE && decode_finish);
   end
 
+  // done falls with the command at the port, one edge ahead of the input register,
+  // because the sequencer samples done two edges after it issues; the reset is
+  // folded in so that the port passes through one gate
+  always_ff @(posedge clk) begin
+    done <= !rst_n || (!port_cmd_valid && (done || ending));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kind <= IDLE;
@@ -470,7 +467,6 @@ module pyr_tile_control
       recon_q <= 1'b0;
       first_q <= 1'b0;
       ending <= 1'b0;
-      done <= 1'b1;
       decode_start <= 1'b0;
       decode_abort <= 1'b0;
       decode_watch <= 1'b0;
@@ -479,19 +475,13 @@ module pyr_tile_control
       decode_start <= start_decode;
       decode_abort <= abort;
 
-      if (cmd_valid) begin
-        done <= 1'b0;
-      end else if (ending) begin
-        done <= 1'b1;
-      end
-
       if (abort) begin
         kind <= IDLE;
         ending <= 1'b1;
       end else if (take) begin
         level_q <= op_level;
         recon_q <= op == OP_RECON;
-        first_q <= cmd_q[6];
+        first_q <= cmd[6];
         if (start_decode) begin
           kind <= DECODE;
         end else if (start_reduce) begin
