@@ -210,7 +210,10 @@ returns ``done`` two edges later. A command other than ``ABORT`` that arrives wh
 ignored. ``ABORT`` empties the window and returns the tile to idle; at most one request leaves at the
 edge that takes it and none after, and read data still outstanding is counted in and dropped. A tile
 never has more than four reads outstanding, and its writes take the port ahead of its reads.
-``bc_gain`` is captured with ``DECODE``; ``bc_weights`` and ``bc_shift`` are read throughout a
+Every ``bc_`` input passes through one input register at the tile's edge, in the frozen domain, so
+the broadcast wires from the inner corner end on flops; ``done`` alone is cleared straight from
+``bc_cmd_valid``, so it still falls at the edge that takes the command. ``bc_gain`` is captured with
+``DECODE``; ``bc_weights`` and ``bc_shift`` are read throughout a
 ``BLEND`` pass and must stay stable during it. ``BLEND`` 2 and ``RECON`` 2 read the tile's own two
 level-3 words from the bank and take only the 20 border pixels from the halo broadcast, which the
 tile captures whenever ``bc_halo_valid`` is high.
