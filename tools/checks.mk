@@ -229,8 +229,58 @@ checks-timing-bad:
 	  { echo "BAD-INPUT FAIL flat timing passed a broadcast path through 120 inverters"; exit 1; }
 	@echo "BAD-INPUT PASS flat timing failed a late tile clock and a slow broadcast path, and passed the small hierarchy"
 
-CHECKS := checks-reset-x checks-slvt checks-scan checks-timing
-CHECKS_BAD := checks-reset-x-bad checks-slvt-bad checks-scan-bad checks-timing-bad
+# starting utilization of the tile and the top's channels, by the floorplan check
+checks_def = $(firstword $(wildcard $(addprefix $(CHECKS_BUILD)/$1/,final.def route.def cts.def place.def)))
+TILE_DEF ?= $(call checks_def,pyr_tile)
+TOP_DEF ?= $(call checks_def,chancel_pyr)
+TILE_FLOORPLAN_DEF ?= $(CHECKS_BUILD)/pyr_tile/floorplan.def
+FLOORPLAN_BUILD ?= $(CHECKS_BUILD)
+
+# $(call floorplan_item,LOG,ITEM,NAME,PASS_TEXT,FAIL_TEXT)
+define floorplan_item
+	if grep -q '^pass $2$$' $1; then echo "$3 PASS $4"; \
+	else grep -h -A3 '^FAIL $2' $1; echo "$3 FAIL $5"; exit 1; fi
+endef
+
+comma := ,
+
+.PHONY: checks-utilization checks-channels checks-floorplan-bad
+
+checks-utilization:
+	@mkdir -p $(CHECKS_DIR)/floorplan
+	@test -n "$(TILE_DEF)" || { echo "UTILIZATION FAIL no placed DEF of pyr_tile"; exit 1; }
+	@-$(PYTHON) scripts/check_floorplan.py --level pyr_tile --setup flow/pyr_tile/setup.tcl \
+	  --def $(TILE_DEF) --start-def $(TILE_FLOORPLAN_DEF) --build $(FLOORPLAN_BUILD) \
+	  > $(CHECKS_DIR)/floorplan/pyr_tile.log 2>&1
+	@share=$$(grep -m1 'of rows:' $(CHECKS_DIR)/floorplan/pyr_tile.log | sed 's/.*: //'); \
+	$(call floorplan_item,$(CHECKS_DIR)/floorplan/pyr_tile.log,starting utilization,UTILIZATION,$${share:-unknown} of the tile's rows at the floorplan$(comma) planned 58%,$${share:-unknown} of the tile's rows at the floorplan$(comma) planned 58%)
+
+checks-channels:
+	@mkdir -p $(CHECKS_DIR)/floorplan
+	@test -n "$(TOP_DEF)" || { echo "CHANNELS FAIL no placed DEF of chancel_pyr"; exit 1; }
+	@-$(PYTHON) scripts/check_floorplan.py --level chancel_pyr --setup flow/chancel_pyr/setup.tcl \
+	  --def $(TOP_DEF) --build $(FLOORPLAN_BUILD) > $(CHECKS_DIR)/floorplan/chancel_pyr.log 2>&1
+	@widest=$$(grep -ho 'are [0-9.]* um apart' $(CHECKS_DIR)/floorplan/chancel_pyr.log | awk '$$2 > w {w = $$2} END {print w}'); \
+	$(call floorplan_item,$(CHECKS_DIR)/floorplan/chancel_pyr.log,top channels,CHANNELS,every channel between tiles within 12 um,widest channel between tiles $$widest um$(comma) limit 12 um)
+
+# the bad inputs: the top with one tile moved 3 um east, and the floorplan check's
+# own small tile whose utilization is 64%
+checks-floorplan-bad:
+	@test -n "$(TOP_DEF)" || { echo "BAD-INPUT FAIL no placed DEF of chancel_pyr to move a tile in"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/floorplan_bad
+	@$(PYTHON) tests/checks/move_tile.py $(TOP_DEF) $(CHECKS_DIR)/floorplan_bad/chancel_pyr.def
+	@if $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-channels \
+	    CHECKS_DIR=$(CHECKS_DIR)/floorplan_bad TOP_DEF=$(CHECKS_DIR)/floorplan_bad/chancel_pyr.def; then \
+	  echo "BAD-INPUT FAIL the channel check passed a 15 um channel"; exit 1; \
+	else echo "BAD-INPUT PASS the channel check failed a 15 um channel"; fi
+	@if $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-utilization \
+	    CHECKS_DIR=$(CHECKS_DIR)/floorplan_bad TILE_DEF=tests/cases/floorplan/tile_flop_unchained/tile.def \
+	    TILE_FLOORPLAN_DEF=tests/cases/floorplan/tile_flop_unchained/tile.def; then \
+	  echo "BAD-INPUT FAIL the utilization check passed a tile at 64%"; exit 1; \
+	else echo "BAD-INPUT PASS the utilization check failed a tile at 64%"; fi
+
+CHECKS := checks-reset-x checks-slvt checks-scan checks-timing checks-utilization checks-channels
+CHECKS_BAD := checks-reset-x-bad checks-slvt-bad checks-scan-bad checks-timing-bad checks-floorplan-bad
 
 # every check runs, and any failure fails the whole
 checks:
