@@ -1,0 +1,302 @@
+Design checks
+=============
+
+Several targets of Chancel-PYR are not measured by the sign-off command, so the project measures them
+with checks of its own. Each check prints one verdict line, ``NAME PASS`` or ``NAME FAIL`` followed by
+its figure, so that a miss can be listed with its figure. Each check also has a bad input on which it
+must fail. ``make checks`` runs every check and ``make checks-bad`` runs every check on its bad input.
+Both end on a line of the form ``N passed, N failed``. The make targets live in the tools folder,
+whose README names the program that runs each step. Scratch output goes to
+``/var/cache/chancel-pyr/checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - target
+     - measures
+     - passes when
+   * - ``checks-reset-x``
+     - control outputs after reset, in four-state simulation of the RTL and the netlists
+     - no control output is unknown at any clock edge after its reset has been asserted
+   * - ``checks-slvt``
+     - share of SLVT cells in each level and over the hierarchy
+     - every share is at most 32%
+   * - ``checks-scan``
+     - scan shift through every chain of the placed or routed netlists of both levels
+     - every chain is traced from its scan input, and shifts a pattern intact with the traced length
+   * - ``checks-timing``
+     - flat timing of the top with twelve tile netlists, at SS and FF
+     - no negative slack, and a core clock spread of at most 100 ps
+   * - ``checks-utilization``
+     - starting utilization of the tile
+     - the floorplan check's rule for the tile, 55% to 58.5% of the row area
+   * - ``checks-channels``
+     - channels between the tiles of the top
+     - the floorplan check finds no channel wider than 12 um
+
+Reset simulation
+----------------
+
+The harness ``reset_x_tb`` drives every input of ``chancel_pyr`` to a known value and runs ``clk`` at
+1 ns and ``ring_clk`` at 5 ns. It asserts both resets away from the clock edges (eight ``clk`` cycles and
+three ``ring_clk`` cycles), releases them and runs 600 ``clk`` cycles. It then asserts the core reset
+alone and the ring reset alone, each followed by another 600 cycles. In every run phase ``in_valid`` is
+held high with a beat of tile 0 that has ``first``, ``last`` and ``start`` set, so a super-block opens and
+the next beat is a stream error that raises ``irq``. The ring receives a read of ``ID``, a write of
+``FRAMES`` and a commit. ``out_ready`` and ``ring_out_ready`` are held low for six cycles after each
+release, so that an output register without reset is not cleared by the handshake alone.
+
+From the first assertion of a domain's reset on, each edge of that domain's clock checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - outputs that must be known
+     - also checked
+   * - core
+     - ``in_ready``, ``out_valid``, ``irq``; ``out_data`` while ``out_valid`` is high
+     - all three are 0 while ``rst_n`` is low
+   * - ring
+     - ``ring_in_ready``, ``ring_out_valid``; ``ring_out_data`` while ``ring_out_valid`` is high
+     - both are 0 while ``ring_rst_n`` is low
+
+The run also fails if no ring word left the design or ``irq`` never rose, since the stimulus would then
+not have reached the outputs. The check runs eight times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - design
+     - start state
+   * - ``rtl-x``
+     - RTL with the models of the bank and the clock gate in ``tb/models``
+     - every variable unknown
+   * - ``rtl-random-1`` to ``-3``
+     - the same
+     - ``chancel_pyr`` run in two states from random values, seeds 1 to 3
+   * - ``netlist-x``
+     - synthesized top and tile netlists, the kit's cell models and the bank model
+     - every flop unknown
+   * - ``netlist-random-1`` to ``-3``
+     - the same
+     - the cells' sequential tables from random values, seeds 1 to 3
+
+The kit ships behavioural models of the RVT cells only. ``cell_models.py`` writes each of them again
+under the LVT and SLVT names into the scratch folder, so the netlists simulate without any kit file in the
+repository. Netlists run without their specify blocks.
+
+What the check cannot see: no super-block completes within the harness, so ``out_valid`` never rises
+and the rule on ``out_data`` is never exercised. The runs are zero-delay, so glitches on the
+outputs during the asynchronous assertion, reset recovery and synchronizer behaviour are not
+modelled. Only the stimulus above is applied, so an unknown that only a full super-block reaches is
+not found. The netlist runs use the synthesized netlists, not the placed ones.
+
+SLVT share
+----------
+
+``slvt_share.py`` counts the instances of a level's DEF, or of the netlist where no DEF exists. A cell
+counts when its master ends in ``_ASAP7_75t_L``, ``_R`` or ``_SL``, and it is SLVT when the master ends
+in ``_SL``. Tap, filler and decap cells and the macros do not count. The hierarchy's share takes the
+top once and the tile as many times as the top instantiates it (twelve). The check fails when the
+share of any level or of the hierarchy is above 32%.
+
+What the check cannot see: it counts cells, not area, and it reads only what the DEF or netlist holds
+at the time it is run.
+
+Scan shift simulation
+---------------------
+
+The check works on a netlist written from the level's layout database, without physical cells.
+
+1. ``scan_chains.py`` traces each ``scan_out`` bit backwards. It passes buffers and inverters, counts a
+   scan flop (``SDFH``) at its ``QN`` output and continues at its ``SI`` input, and steps through a tile
+   instance by the tile's own traced chain. A chain ends at a ``scan_in`` bit. Every scan flop and every
+   inverter inverts the data, so the parity of a chain follows from the netlist. The trace fails on an
+   open or constant scan input, a loop, a driver of any other kind, two chains from one input, or scan
+   flops left off the chains.
+2. The tracer writes the chain table (length, parity, source input) and the design instance for the
+   harness ``scan_shift_tb``. The harness holds ``scan_en``, ``test_mode`` and both resets high, ties
+   every other input low, and clocks ``clk`` and ``ring_clk`` together at 10 ns.
+3. Each ``scan_in`` bit is driven with its own 16-bit LFSR sequence for the longest chain plus 200
+   cycles. The flops start unknown, so the first known bit at a ``scan_out`` gives the chain's real
+   length. From the traced length on, every bit out must equal the bit in that many cycles earlier,
+   inverted where the parity says so.
+
+A chain passes when it was traced, its measured length equals the traced flop count, and no bit is
+wrong. At the top, the tile netlist is read once and serves all twelve instances, so a top chain's
+length is its own flops plus three tile chains.
+
+What the check cannot see: the simulation has no delays, so shift timing and hold on the chains
+belong to sign-off's shift mode. Capture is not exercised. Which clock drives each chain, and whether
+a chain ends on a synchronizer, is the floorplan check's part.
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` runs in one timing session, whose program is the make variable
+``TIMING_PROGRAM``. It reads the Liberty files of SS and FF into two corners, the tile's and the top's
+netlists, and links the top with every tile instance as a netlist. It reads the top's SPEF and the
+tile's SPEF once for each tile instance with ``read_spef -path``, then the top's functional SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout stage of the top
+     - parasitics
+     - clocks
+   * - placed (``place.odb``)
+     - placement estimates, written from each level's database
+     - ideal
+   * - with a clock tree or routed
+     - ``final.spef`` of each level where both exist, else placement estimates
+     - propagated
+
+The output always states which parasitics and clocks were used. At each corner it reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - from
+     - to
+   * - worst setup and hold
+     - anywhere
+     - anywhere
+   * - stall in
+     - the stall decision register ``u_stall.stall*``
+     - each tile's stall register ``stall_q``, and the top's copies ``*stall_copy*``
+   * - stall gates
+     - each tile's stall register, and the top's copies
+     - the ``ENA`` pins of the clock gates of the same tile, or of the top
+   * - broadcast
+     - the broadcast root's registers ``u_broadcast.*``
+     - through each tile's ``bc_*`` pins to its first registers
+
+The skew is the spread of the ``clk`` arrival over the clock pins of every flop of the hierarchy in the
+``clk`` domain and of the sixteen banks. Derates are removed for this measurement, so that the spread is
+the clock tree's alone. The slow corner's figure uses each pin's late arrival and the fast corner's its
+early arrival, since the fast corner is the earlier one at every pin. ``report_clock_latency`` is printed
+beside it for comparison. The check fails on any negative slack, on a group with no path, on a spread
+above 100 ps, and on a spread that was not measured because the clocks are ideal.
+
+What the check cannot see: every tile instance takes the same tile SPEF, so differences between
+instances come from the top alone. Coupling is counted as ground capacitance. The banks have a typical
+view only, which serves both corners with the SDC's 10% derate. The ``ring_clk`` skew is not measured.
+
+Utilization and channels
+------------------------
+
+These two targets are measured by the floorplan check, which the layout flow already runs. The make
+targets run it on the tile with its floorplan DEF as the starting point, and on the top's placed DEF,
+and turn its items ``starting utilization`` and ``top channels`` into verdict lines. The tile passes at
+55% to 58.5% of the row area. At the top, a gap between two facing tiles fails when it is wider than
+12 um and narrower than 36 um (wider gaps are not channels).
+
+What the check cannot see: the floorplan check prints the widest channel only when a channel fails.
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - seen
+   * - reset simulation
+     - the RTL with the reset of the ring node's output valid register removed
+       (``tests/checks/reset_x_ring_out_valid.patch``)
+     - ``ring_out_valid`` unknown from 30 ns, 10 faults
+   * - SLVT share
+     - a netlist of five cells, two of them SLVT (``tests/checks/slvt_heavy.v``)
+     - 40.0%
+   * - scan shift
+     - the tile netlist with one flop's ``SI`` left open (``tests/checks/cut_scan.py``)
+     - trace broken at that flop, and the chain gives no known bit in 1,419 cycles
+   * - flat timing
+     - two tiles whose top passes, then with one tile's clock 12 buffers late and with the broadcast
+       into one tile through 120 inverters (``tests/checks/flat``)
+     - pass; spread 297.3 ps at SS; setup slack -409.1 ps at SS
+   * - channels
+     - the top's DEF with ``g_tile[1]`` moved 3 um east (``tests/checks/move_tile.py``)
+     - channel of 14.988 um
+   * - utilization
+     - the floorplan check's own small tile case ``tile_flop_unchained``
+     - 64.2%
+
+Make variables
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+   * - ``TILE_NETLIST``, ``TOP_NETLIST``
+     - the synthesized netlists, for the reset simulation
+   * - ``TILE_DB``, ``TOP_DB``
+     - the latest of ``final``, ``route``, ``cts`` and ``place`` of each level's database
+   * - ``TILE_SCAN_NETLIST``, ``TOP_SCAN_NETLIST``
+     - netlists written from those databases, for the scan shift and flat timing
+   * - ``TILE_SPEF``, ``TOP_SPEF``
+     - ``final.spef`` of each level where it exists
+   * - ``TILE_LAYOUT``, ``TOP_LAYOUT``
+     - the latest DEF of each level, else the synthesized netlist, for the SLVT share
+   * - ``TILE_DEF``, ``TOP_DEF``, ``TILE_FLOORPLAN_DEF``
+     - the latest DEF of each level and the tile's floorplan DEF
+   * - ``TIMING_PROGRAM``, ``TIMING_CLOCKS``
+     - the layout tool, and ideal or propagated by the top's stage
+   * - ``CHECKS_DIR``, ``CHECKS_THREADS``
+     - the scratch folder above, and 4
+
+Results
+-------
+
+The checks were run at commit ``eab51b4`` on the synthesized netlists and the tile's placement then in
+the build folder. The build folder held no layout of the top, so the top was placed for these runs by the
+layout flow of the same commit into the scratch folder, with four threads. ``make checks`` took 52 s
+and ``make checks-bad`` 12 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - verdict
+   * - reset simulation
+     - 8 runs, 4,465 checked edges each, no unknown control output
+     - pass
+   * - SLVT share
+     - tile 24.5% (5,130 of 20,903), top 17.6%, hierarchy 22.5% (80,262 of 356,804)
+     - pass
+   * - scan shift, tile
+     - 4 chains of 1,217 to 1,218 flops, 4,870 flops, every bit intact
+     - pass
+   * - scan shift, top
+     - 17 chains of 693 to 4,896 flops, 79,010 flops, every bit intact
+     - pass
+   * - flat timing
+     - SS setup -222.8 ps, SS hold -5.1 ps, FF setup 190.7 ps, FF hold -8.5 ps
+     - fail
+   * - skew
+     - not measured, the top has no clock tree yet
+     - fail
+   * - tile starting utilization
+     - 57.9%
+     - pass
+   * - top channels
+     - no channel between tiles wider than 12 um
+     - pass
+
+The flat timing ran on placement estimates with ideal clocks. Its worst setup path ends in
+``g_tile[3].u_tile`` at ``u_expand.g_blend[1].weight_q[0]``, on the broadcast of the weight table, and
+the broadcast group is negative at SS in six of the twelve tiles (from -26.7 ps to -222.8 ps), while
+the stall groups have at least 262.9 ps of setup slack. The hold misses are on the scan input of
+``g_group[2].u_group.u_out_return.q[112]`` (-5.1 ps at SS, -8.5 ps at FF). Both are before hold repair
+of the top and before its clock tree.
+
+Nothing was run on routed netlists or extracted parasitics, which do not exist yet. The skew has
+therefore not been measured at all.
