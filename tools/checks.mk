@@ -100,12 +100,29 @@ KIT_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 
 .PHONY: checks-scan checks-scan-bad checks-scan-pyr_tile checks-scan-chancel_pyr
 
-$(CHECKS_DIR)/netlists/pyr_tile.v: $(TILE_DB)
-$(CHECKS_DIR)/netlists/chancel_pyr.v: $(TOP_DB)
+# Each derived file records the database it came from, so a change of database,
+# or a database that has gone, rebuilds it rather than reusing an old one.
+.PHONY: checks-force
+checks-force:
+
+# $(call checks_source,FILE,DATABASE)
+define checks_source
+	@mkdir -p $(dir $1)
+	@echo "$2" > $1.new
+	@if cmp -s $1.new $1; then rm -f $1.new; else mv -f $1.new $1; fi
+endef
+
+$(CHECKS_DIR)/%/pyr_tile.source: checks-force
+	$(call checks_source,$@,$(TILE_DB))
+$(CHECKS_DIR)/%/chancel_pyr.source: checks-force
+	$(call checks_source,$@,$(TOP_DB))
+
+$(CHECKS_DIR)/netlists/pyr_tile.v: $(TILE_DB) $(CHECKS_DIR)/netlists/pyr_tile.source
+$(CHECKS_DIR)/netlists/chancel_pyr.v: $(TOP_DB) $(CHECKS_DIR)/netlists/chancel_pyr.source
 $(CHECKS_DIR)/netlists/%.v:
-	@test -n "$<" || { echo "SCAN-SHIFT FAIL no layout database of $*"; exit 1; }
-	@mkdir -p $(@D)
-	@printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL* FILLER* DECAP*} %s\n' $< $@ > $(@D)/$*.tcl
+	@rm -f $@
+	@db=$$(cat $(@D)/$*.source); test -n "$$db" || { echo "FAIL no layout database of $*, so no netlist to check"; exit 1; }; \
+	printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL* FILLER* DECAP*} %s\n' $$db $@ > $(@D)/$*.tcl
 	@$(PNR) $(PNR_FLAGS) -exit $(@D)/$*.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
 # $(call scan_run,NAME,TRACE_ARGS,NETLISTS)
@@ -177,12 +194,12 @@ TIMING_CLOCKS ?= $(if $(filter place.odb gplace.odb,$(notdir $(TOP_DB))),ideal,p
 
 .PHONY: checks-timing checks-timing-bad
 
-$(CHECKS_DIR)/spef/pyr_tile.spef: $(TILE_DB)
-$(CHECKS_DIR)/spef/chancel_pyr.spef: $(TOP_DB)
+$(CHECKS_DIR)/spef/pyr_tile.spef: $(TILE_DB) $(CHECKS_DIR)/spef/pyr_tile.source
+$(CHECKS_DIR)/spef/chancel_pyr.spef: $(TOP_DB) $(CHECKS_DIR)/spef/chancel_pyr.source
 $(CHECKS_DIR)/spef/%.spef:
-	@test -n "$<" || { echo "FLAT-TIMING FAIL no layout database of $*"; exit 1; }
-	@mkdir -p $(@D)
-	@CHECKS_DB=$< CHECKS_SPEF=$@ CHECKS_RC=$(PLATFORM_DIR)/setRC.tcl \
+	@rm -f $@
+	@test -n "$$(cat $(@D)/$*.source)" || { echo "FAIL no layout database of $*, so no parasitics to estimate"; exit 1; }
+	@CHECKS_DB=$$(cat $(@D)/$*.source) CHECKS_SPEF=$@ CHECKS_RC=$(PLATFORM_DIR)/setRC.tcl \
 	  CHECKS_LIBS="$(call checks_libs,SS) $(wildcard $(CHECKS_BUILD)/pyr_tile/views/pyr_tile_ss.lib)" \
 	  $(PNR) $(PNR_FLAGS) -exit scripts/checks/estimate_spef.tcl > $(@D)/$*.log 2>&1 || \
 	  { tail -20 $(@D)/$*.log; exit 1; }
