@@ -29,6 +29,11 @@ foreach box $blackboxes {
 }
 read_rtl -top $top {*}$files
 
+# reset synchronizers
+# The bypass mux stays inside its module, so that synthesis cannot fold the raw
+# reset pin into the logic behind it, where it would reach more than the synchronizer.
+set_keep_hierarchy -ports pyr_reset_sync*
+
 # registers keep their names, polarity and copies
 set_reset_inputs {*}$resets
 set_design_rules -same_polarity
@@ -43,7 +48,7 @@ read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out_dir/hints
 write_hints $out_dir/hints
-write_netlist $out_dir/raw.v
+write_netlist -flat -paths $out_dir/raw.v
 write_register_record $out_dir/registers.tsv
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
