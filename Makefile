@@ -131,8 +131,11 @@ signoff-lock-design-bench: $(addprefix signoff-,$(LEVELS))
 EARLY_pyr_tile ?= $(BUILD)/pyr_tile/place.def
 EARLY_chancel_pyr ?= $(BUILD)/chancel_pyr/synth/chancel_pyr.v
 
+# the top is judged against the tile's timing views
+EARLY_DEPS_chancel_pyr ?= $(BUILD)/pyr_tile/views/pyr_tile.lef
+
 $(addprefix early-,$(LEVELS)): early-%:
-	$(MAKE) $(EARLY_$*)
+	$(MAKE) $(EARLY_$*) $(EARLY_DEPS_$*)
 	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*)
 
 early: $(addprefix early-,$(LEVELS))
@@ -163,10 +166,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# every level from a clean checkout through sign-off, outside CI
+# every level from a clean checkout through sign-off, with the project's own checks, outside CI
 signoff: synth eq-synth
 	$(MAKE) $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
 	$(MAKE) eq-place EQ_PLACE_STAGE=final
+	$(MAKE) model
 	$(MAKE) -f tools/sim.mk sim4
+	$(MAKE) -f tools/checks.mk checks
 	$(SIGNOFF) run signoff/pyr_tile.toml
 	$(SIGNOFF) run signoff/chancel_pyr.toml

@@ -64,5 +64,6 @@ reason = "four-phase handshake level, through a two-flop synchronizer in the con
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.frames*", "u_ring.gains*", "u_ring.shifts*", "u_ring.weights*"]
+from = ["u_ring.u_frames.q", "u_ring.g_gain[*].u_gain.q", "u_ring.g_shift[*].u_shift.q", "u_ring.g_weight[*].u_weight.q"]
+to = ["u_config.u_copy.q"]
 reason = "the ring holds its configuration registers still while the copy request is up, and the core loads them on the synchronized request"
