@@ -61,18 +61,28 @@ module pyr_output
   assign last_consume = consume && consume_count == (halo_mode ? HALO_LAST : RESULT_LAST);
 
   // address of the next read: the result in raster order, or the level-3 words by 2u + w
+  // The bank word is a constant for the region and slot plus the count's word bits, so the
+  // region base and the slot offset are folded into one table ahead of a single adder.
   logic [3:0] tile;
-  logic [TILE_ADDR_BITS-1:0] address;
+  logic [TILE_ADDR_BITS-1:0] base;
+  logic [4:0] offset_word;
+  logic [1:0] offset_lane;
+  logic [2:0] low_sum;
   logic [1:0] group;
   logic [1:0] slot;
+  logic [BANK_ADDR_BITS-1:0] word_base;
 
   always_comb begin
     if (halo_mode) begin
       tile = issue_count[4:1];
-      address = TILE_ADDR_BITS'(accumulator ? A3_BASE : G3_BASE) + TILE_ADDR_BITS'(issue_count[0]);
+      base = TILE_ADDR_BITS'(accumulator ? A3_BASE : G3_BASE);
+      offset_word = 5'd0;
+      offset_lane = {1'b0, issue_count[0]};
     end else begin
       tile = {issue_count[10:9], issue_count[3:2]};
-      address = TILE_ADDR_BITS'(A0_BASE) + TILE_ADDR_BITS'({issue_count[8:4], issue_count[1:0]});
+      base = TILE_ADDR_BITS'(A0_BASE);
+      offset_word = issue_count[8:4];
+      offset_lane = issue_count[1:0];
     end
   end
 
@@ -86,6 +96,23 @@ module pyr_output
       end
     end
   end
+
+  always_comb begin
+    word_base = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot == 2'(s)) begin
+        if (!halo_mode) begin
+          word_base = BANK_ADDR_BITS'(SLOT_WORDS * s + A0_BASE / 4);
+        end else if (accumulator) begin
+          word_base = BANK_ADDR_BITS'(SLOT_WORDS * s + A3_BASE / 4);
+        end else begin
+          word_base = BANK_ADDR_BITS'(SLOT_WORDS * s + G3_BASE / 4);
+        end
+      end
+    end
+  end
+
+  assign low_sum = 3'(base[1:0]) + 3'(offset_lane);
 
   // one read is offered at a time, so grants and read data stay in issue order
   logic pending;
@@ -111,8 +138,8 @@ module pyr_output
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      req_bank <= address[1:0] + slot;
-      req_word <= BANK_ADDR_BITS'(SLOT_WORDS) * BANK_ADDR_BITS'(slot) + BANK_ADDR_BITS'(address[TILE_ADDR_BITS-1:2]);
+      req_bank <= low_sum[1:0] + slot;
+      req_word <= word_base + BANK_ADDR_BITS'(offset_word) + BANK_ADDR_BITS'(low_sum[2]);
     end
   end
 
@@ -169,6 +196,7 @@ module pyr_output
   logic [WORD_BITS-1:0] returned;
   logic [READ_COUNT_BITS-1:0] buffered;
   logic [WORD_BITS-1:0] head_word;
+  logic skid_valid;
 
   always_comb begin
     returned = '0;
@@ -201,13 +229,12 @@ module pyr_output
     if (halo_mode) begin
       consume = halo_valid && advance;
     end else begin
-      consume = running && buffered != '0 && (!out_valid || out_ready);
+      consume = running && buffered != '0 && !skid_valid;
     end
   end
 
-  // output register, pixels clamped to 0..4095
+  // pixels clamped to 0..4095
   logic [OUT_BITS-1:0] pixels;
-  logic out_last;
 
   always_comb begin
     for (int j = 0; j < WORD_PIXELS; j++) begin
@@ -221,26 +248,53 @@ module pyr_output
     end
   end
 
+  // output register with a skid register behind it
+  // A beat leaves the buffer only while the skid register is empty, so out_ready reaches
+  // nothing but the load enables and valid bits of these two registers.
+  logic fill;
+  logic move;
+  logic out_last;
+  logic skid_last;
+  logic [OUT_BITS-1:0] skid_data;
+
+  assign fill = consume && !halo_mode;
+  assign move = !out_valid || out_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      skid_valid <= 1'b0;
+      skid_last <= 1'b0;
       out_valid <= 1'b0;
       out_last <= 1'b0;
-    end else if (consume && !halo_mode) begin
-      out_valid <= 1'b1;
-      out_last <= last_consume;
-    end else if (out_ready) begin
-      out_valid <= 1'b0;
-      out_last <= 1'b0;
+    end else begin
+      skid_valid <= (skid_valid || fill) && !move;
+      if (fill) begin
+        skid_last <= last_consume;
+      end
+      if (move) begin
+        out_valid <= skid_valid || fill;
+        out_last <= skid_valid ? skid_last : fill && last_consume;
+      end
     end
   end
 
   pyr_load_reg #(
     .WIDTH(OUT_BITS)
-  ) u_out (
+  ) u_skid (
     .clk(clk),
-    .load(consume && !halo_mode),
+    .load(fill && !move),
     .scan_en(scan_en),
     .d(pixels),
+    .q(skid_data)
+  );
+
+  pyr_load_reg #(
+    .WIDTH(OUT_BITS)
+  ) u_out (
+    .clk(clk),
+    .load(move && (skid_valid || fill)),
+    .scan_en(scan_en),
+    .d(skid_valid ? skid_data : pixels),
     .q(out_data)
   );
 
