@@ -38,9 +38,8 @@ module pyr_xbar_group
   );
 
   // tile ports
-  logic [SLOTS-1:0] head_valid;
+  logic [GROUP_BANKS-1:0] head_request [SLOTS];
   logic [SLOTS-1:0] head_write;
-  logic [1:0] head_bank [SLOTS];
   logic [BANK_ADDR_BITS-1:0] head_word [SLOTS];
   logic [WORD_BITS-1:0] head_wdata [SLOTS];
   logic [SLOTS-1:0] granted;
@@ -64,9 +63,8 @@ module pyr_xbar_group
       .tile_req_wdata(tile_req_wdata[s*WORD_BITS +: WORD_BITS]),
       .tile_rsp_valid(tile_rsp_valid[s]),
       .tile_rsp_data(tile_rsp_data[s*WORD_BITS +: WORD_BITS]),
-      .head_valid(head_valid[s]),
+      .head_request(head_request[s]),
       .head_write(head_write[s]),
-      .head_bank(head_bank[s]),
       .head_word(head_word[s]),
       .head_wdata(head_wdata[s]),
       .granted(granted[s]),
@@ -94,7 +92,7 @@ module pyr_xbar_group
     logic [1:0] port;
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_request
-      assign request[s] = head_valid[s] && head_bank[s] == 2'(b);
+      assign request[s] = head_request[s][b];
     end
 
     // lowest slot first

@@ -14,9 +14,8 @@ module pyr_xbar_port
   input  logic [WORD_BITS-1:0] tile_req_wdata,
   output logic tile_rsp_valid,
   output logic [WORD_BITS-1:0] tile_rsp_data,
-  output logic head_valid,
+  output logic [GROUP_BANKS-1:0] head_request,
   output logic head_write,
-  output logic [1:0] head_bank,
   output logic [BANK_ADDR_BITS-1:0] head_word,
   output logic [WORD_BITS-1:0] head_wdata,
   input  logic granted,
@@ -63,28 +62,42 @@ module pyr_xbar_port
   end
 
   // bank-side queue
+  // Each entry keeps its bank decoded one-hot beside the request, one gate behind T, so the
+  // arbiters see a head request without an adder or a compare.
   logic [QUEUE_COUNT_BITS-1:0] queue_count;
+  logic queue_valid;
   logic [REQUEST_BITS-1:0] head;
   logic [TILE_ADDR_BITS-1:0] head_addr;
+  logic [1:0] push_bank;
+  logic [GROUP_BANKS-1:0] push_banks;
+  logic [GROUP_BANKS-1:0] head_banks;
 
-  pyr_queue #(
+  assign push_bank = t_request[WORD_BITS +: 2] + 2'(SLOT);
+
+  for (genvar b = 0; b < GROUP_BANKS; b++) begin : g_push_bank
+    assign push_banks[b] = push_bank == 2'(b);
+  end
+
+  pyr_request_queue #(
     .WIDTH(REQUEST_BITS),
+    .FLAG_BITS(GROUP_BANKS),
     .DEPTH(QUEUE_DEPTH)
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .flush(1'b0),
     .push(t_valid && t_fresh),
     .push_data(t_request),
+    .push_flags(push_banks),
     .pop(granted),
     .count(queue_count),
-    .head(head)
+    .head_valid(queue_valid),
+    .head(head),
+    .head_flags(head_banks)
   );
 
-  assign head_valid = queue_count != '0;
+  assign head_request = {GROUP_BANKS{queue_valid}} & head_banks;
   assign {head_write, head_addr, head_wdata} = head;
-  assign head_bank = head_addr[1:0] + 2'(SLOT);
   assign head_word = BANK_ADDR_BITS'(SLOT_WORDS * SLOT) + BANK_ADDR_BITS'(head_addr[TILE_ADDR_BITS-1:2]);
   assign backlog = queue_count >= QUEUE_COUNT_BITS'(2);
 
@@ -127,6 +140,6 @@ module pyr_xbar_port
   );
 
   assign tile_rsp_valid = return_count != '0;
-  assign idle = !t_valid && queue_count == '0 && !ret_valid && return_count == '0;
+  assign idle = !t_valid && !queue_valid && !ret_valid && return_count == '0;
 
 endmodule
