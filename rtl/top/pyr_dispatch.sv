@@ -45,6 +45,17 @@ module pyr_dispatch
 
   assign fire = head_valid && !block && has_credit;
 
+  // beat_credit comes from the far tiles and only selects between two counts made ahead
+  logic [1:0] credit_kept [TILES];
+  logic [1:0] credit_returned [TILES];
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      credit_kept[t] = credit[t] - 2'(fire && head_tile == 4'(t));
+      credit_returned[t] = credit_kept[t] + 2'd1;
+    end
+  end
+
   always_ff @(posedge frozen_clk) begin
     if (!rst_n) begin
       bc_beat_valid <= 1'b0;
@@ -57,7 +68,7 @@ module pyr_dispatch
         if (credit_reset) begin
           credit[t] <= 2'd2;
         end else begin
-          credit[t] <= credit[t] - 2'(fire && head_tile == 4'(t)) + 2'(beat_credit[t]);
+          credit[t] <= beat_credit[t] ? credit_returned[t] : credit_kept[t];
         end
       end
     end

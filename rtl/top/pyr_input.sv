@@ -282,7 +282,7 @@ module pyr_input
   logic flush;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS:0] count_next;
-  logic beat_valid_next;
+  logic beat_kept;
 
   assign push = accept || begin_superblock;
   assign pop = dispatch && advance;
@@ -305,20 +305,29 @@ module pyr_input
   );
 
   assign count_next = flush ? '0 : (COUNT_BITS + 1)'(count) + (COUNT_BITS + 1)'(push) - (COUNT_BITS + 1)'(pop);
-  assign beat_valid_next = take_in || (beat_valid && !check);
 
   // in_ready leaves room for the beat in the input register and one more; once eleven
   // tiles have their last frame, every beat is checked before the next is taken, so no
-  // beat passes the last one of the super-block
+  // beat passes the last one of the super-block. in_valid arrives late, so both outcomes are
+  // made ahead and take_in selects one.
+  logic ready_base;
+  logic ready_taken;
+  logic ready_held;
+
+  assign ready_base = have_copy && !aborting_next && !tail_next;
+  assign ready_taken = ready_base
+                    && count_next + (COUNT_BITS + 1)'(1) < (COUNT_BITS + 1)'(DEPTH)
+                    && !(active_next && finished_count_next >= 4'(TILES - 1));
+  assign ready_held = ready_base
+                   && count_next + (COUNT_BITS + 1)'(beat_kept) < (COUNT_BITS + 1)'(DEPTH)
+                   && !(active_next && finished_count_next >= 4'(TILES - 1) && beat_kept);
+  assign beat_kept = beat_valid && !check;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= have_copy
-               && !aborting_next
-               && !tail_next
-               && count_next + (COUNT_BITS + 1)'(beat_valid_next) < (COUNT_BITS + 1)'(DEPTH)
-               && !(active_next && finished_count_next >= 4'(TILES - 1) && beat_valid_next);
+      in_ready <= take_in ? ready_taken : ready_held;
     end
   end
 
