@@ -31,7 +31,7 @@ Clocks
      - ``clk``, ``ring_clk``
      - 10,000 ps (100 MHz scan shift), one tester pin each
      - 28 ps and 8 ps
-     - ``ring_clk`` at the top only
+     - both (``ring_clk`` at the top)
 
 The uncertainties are the specification's limits. Hold is timed at the fast corner as well as at the
 slow one.
