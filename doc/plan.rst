@@ -222,7 +222,9 @@ Stall
 -----
 
 Every request passes from the tile's output register (O) to a tile-side register at the top (T) and
-then into a four-entry queue on the bank side (Q), whose head is the bank-side request register. In
+then into a four-entry queue on the bank side (Q). A push writes the entry that the write pointer
+selects, straight from T, and the head is read through a mux from the entry that the read pointer
+selects; the entries are the bank-side request registers. In
 each cycle each bank's arbiter grants one request: the lowest slot among the tile queues' heads, or
 the output port's head if no tile requests that bank. A bank raises its conflict flag when two or more
 tile heads request it. The stall decision register D takes, at the next edge, the OR of the sixteen
