@@ -266,3 +266,104 @@ behind a ``pyr_icg`` clock gate whose test enable is ``scan_en``. Scan is full: 
 after the floorplan and chains are stitched by placement, each chain in one clock domain, with no
 chain ending on a synchronizer's first stage. A tile has four chains; the top's chains 0 to 15 each
 join three tile chains and part of the top's own ``clk`` flops, and chain 16 holds the ring's flops.
+
+Cycle budget
+------------
+
+A tile decodes a block in 16 / ``LANES`` cycles, so decode takes 519 cycles at ``LANES`` = 2 when the
+input keeps up, and up to 660 when twelve incompressible tiles of 55 beats share the input at one
+beat a cycle. The other passes of a frame take 1,133 cycles in a tile without stalls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - reduce 0
+     - blend 0
+     - reduce 1
+     - blend 1
+     - reduce 2
+     - blend 2
+     - blend 3
+     - total
+   * - cycles
+     - 274
+     - 535
+     - 79
+     - 145
+     - 30
+     - 48
+     - 22
+     - 1,133
+
+The pixel work alone is 1,016 cycles; the rest is read latency at the start of each pass and the
+pipeline's drain. With the sequencer's wait for ``done`` and an idle crossbar after each pass and the
+halo pass, a frame interval comes to at most about 1,900 cycles before stalls, which leaves about 200
+of the 2,100 for stalls. The workload run measures the figure (``frame_cycles``), and the bench's
+super-block tail (``superblock_tail_cycles``, about 3,600 cycles) is the collapse and the 1,536 output
+beats.
+
+``LANES`` is 2. At the first synthesis a tile came to 15,781 cells with one lane, 19,263 with two and
+24,522 with three. Two lanes come nearest the plan's 24,000 of the accepted values, since three lanes
+are accepted only with a shown cycle figure and decode is input-bound there.
+
+Floorplan
+---------
+
+The tile's core is its standard-cell area with every flop counted as a scan flop, divided by the
+starting utilization of 58%. The first placed tile measured 3,462.6 um2 of cells on a core of
+60.966 x 98.010 um (die 62.046 x 99.090 um). Its shape makes each leg of the top square, since three
+tile widths and two 12 um channels equal two tile heights and one channel. The tile's ports lie on
+its south and west edges, within 75% of each edge from the south-west corner, so one view serves
+both legs: the north-west leg faces the corner with its south edge and the south-east leg with its
+west edge. Signals route on M2 to M5, and the tile's grid has rails on M1 and M2 and straps on M5,
+which are its supply pins.
+
+The top is a square of 436.5 um with the north-east quadrant, from (224.3, 224.1), left to the
+motion-estimation engine. Each leg holds six tiles in two rows of three, 210.1 x 210.1 um, with
+channels of 11.988 um across and 11.880 um along the rows (12 um rounded down to the site and row
+grid). Group 0 is the row of the north-west leg next to the corner and group 2 the south row of the
+south-east leg, with slot 0 of each row nearest the bank quarter. The sixteen banks stand in the
+south-west quadrant in two rows of four pairs, a block of 181.7 x 168.2 um: the north row for groups
+0 and 1 and the south row for groups 3 and 2, from west to east. In each pair the west bank is
+mirrored, so both face the 11.954 um channel between them, which holds that pair's bank-side queues
+and arbiters. The stall decision register is placed at the centre of the bank block, and the
+sequencer, the broadcast root and the clock entry at the inner corner of the L. The input pins lie
+on the south edge between the banks and the south-east leg, the output pins on the west edge
+between the banks and the north-west leg, and the ring pins on the notch's edges. The notch is
+closed to cells and to M1 to M7; the top's M8 and M9 power straps cross it.
+
+Clocking
+--------
+
+``clk`` enters at the inner corner and its tree is balanced to the tiles' own insertion delay, so
+every flop of ``clk`` in the hierarchy lies within 100 ps. The banks' clock pins are taken off the
+tree builder's macro tree and hung on the register tree, since a separate macro tree clocked the
+banks far earlier than the flops. ``ring_clk`` serves only the ring node, its registers and the
+synchronizers on the ring side. Every pipeline flop of ``clk`` is clocked through a ``pyr_icg`` gate:
+in a tile one gate for each register group, with the stall carried on every gate's enable, and at
+the top one gate for each frozen-domain register group, enabled by the top's own copy of the stall
+register.
+
+The stall decision register's only load is the wire to each tile's stall register and to the top's
+copies; from the centre of the bank block the farthest tile is about 370 um away along the legs.
+Each tile registers every broadcast input at its edge, so the broadcast root's wires also end on
+flops.
+
+Power
+-----
+
+The 3% static drop of each rail is shared, 1% inside a tile and 2% in the top's grid, since the
+drops add. Each bank is taken at 5 mW. The tile's grid ends on M5, and the top joins the tiles and
+banks through M6 and M7 from its M8 and M9 mesh, which is fed from the bumps.
+
+Size
+----
+
+At the first complete synthesis a tile has about 20,000 cells and 5,500 flops. The top's own logic
+has about 49,000 cells, of which about 21,000 are flops, against the plan's 18,000. Most of it is the
+crossbar's storage: for each of the twelve tile ports a tile-side register, a four-entry request
+queue, a return register and a four-entry return queue, at 139 or 128 bits an entry. The crossbar
+model check shows that three entries overflow in either queue, so the depths stand. The top is
+within the sign-off ceiling of 1.5 times its limit of 36,000 cells, but not within the plan's
+estimate, and this is listed as an open finding of the design review.
