@@ -124,3 +124,39 @@ named by their ``+test`` argument.
      - Column 0 of rows 1 to 3 is predicted from the pixel above; the interface specification gives a
        worked block with its bits.
      - model test of the worked block; every bench run
+
+Findings from implementation
+----------------------------
+
+These came from the first synthesis and placement, and change the plan's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The top's own logic synthesizes to about 49,000 cells against the plan's 18,000, because every
+       tile port needs a tile-side register, a four-entry request queue, a return register and a
+       four-entry return queue (about 21,000 flops in all).
+     - minor
+     - None yet. Three entries overflow in the model check, so the depths stand; the top stays within
+       the sign-off ceiling. Dropping the return register would save about 1,500 flops, but changes
+       the modelled read timing and the tile's input budget for ``rsp_data``.
+     - the lane record and synthesis reports; crossbar model check (three entries overflow)
+   * - I2
+     - The broadcast root drove tile logic with no register at the tile, so the far tiles' ``bc_cmd``
+       and ``bc_shift`` missed by up to 122 ps at placement, and by 223 ps in flat timing.
+     - serious
+     - Every ``bc_`` input is registered at the tile's edge; ``done`` alone keeps its falling edge.
+     - the next placement and flat timing runs
+   * - I3
+     - ``out_ready``, with its 425 ps outside budget, passed three adders before a register of the
+       output unit.
+     - minor
+     - A skid register; ``out_ready`` now selects only load enables.
+     - ``backpressure``; the next placement
