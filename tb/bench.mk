@@ -12,7 +12,7 @@ BENCH_SOURCES ?= $(BENCH_RTL) $(BENCH_MODELS) tb/chancel_pyr_tb.sv
 
 BENCH_PERIOD_NS ?= 0.943
 BENCH_RUNS ?= workload extremes tile_order identity backtoback conflicts backpressure \
-              core_reset ring_reset ring_write malformed
+              core_reset ring_reset ring_write malformed interleave
 
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 

@@ -35,6 +35,7 @@ module chancel_pyr_tb;
   localparam int STALL_LIMIT = 30000;
   localparam int RING_STALL_LIMIT = 8000;
   localparam int SUPERBLOCK_CYCLE_LIMIT = 60000;
+  localparam int INTERLEAVE_SPREAD = 12;
 
   // ring word checks
   localparam int WORD_EXACT = 0;
@@ -131,6 +132,7 @@ module chancel_pyr_tb;
   bit mode_ring_reset;
   bit mode_ring_write;
   bit mode_malformed;
+  bit mode_interleave;
   int input_gap_percent;
   int out_stall_percent;
   int ring_gap_percent;
@@ -182,6 +184,8 @@ module chancel_pyr_tb;
   int out_stall_left;
   int out_stall_phase;
   bit core_reset_armed;
+  bit core_pulse_armed;
+  bit core_pulse_done;
   bit core_reset_now;
   bit core_release_now;
   int core_reset_hold;
@@ -352,11 +356,81 @@ module chancel_pyr_tb;
              test_name, case_superblocks, beat_total, out_total, config_total);
   endtask
 
+  // the interface lets tiles interleave in any order, so each frame of a complete super-block is
+  // merged again with a random lag for every tile; each tile keeps its own order
+  task automatic interleave_case();
+    int lists [TILES][256];
+    int count [TILES];
+    int merged [$];
+    int tile_frames [TILES];
+    int lag [TILES];
+    int taken [TILES];
+    logic [255:0] original [$];
+    int best;
+    int choice;
+    int candidates;
+    int tile;
+    int first_beat;
+
+    for (int k = 0; k < case_superblocks; k++) begin
+      if (!case_complete[k]) continue;
+      first_beat = case_first_beat[k];
+      merged.delete();
+      merged.push_back(first_beat);
+      for (int frame = 0; frame < case_frames[k]; frame++) begin
+        for (int t = 0; t < TILES; t++) begin
+          count[t] = 0;
+          tile_frames[t] = 0;
+          lag[t] = $urandom_range(INTERLEAVE_SPREAD, 0);
+          taken[t] = 0;
+        end
+
+        // this frame's beats of every tile, in stream order
+        for (int i = first_beat; i < first_beat + case_beats[k]; i++) begin
+          tile = int'(in_beats[i][3:0]);
+          if (tile >= TILES) fail("interleave needs a case without bad tile indices");
+          if (in_beats[i][4]) tile_frames[tile]++;
+          if (tile_frames[tile] - 1 == frame && i != first_beat) begin
+            if (count[tile] == 256) fail("interleave found too many beats in one frame of a tile");
+            lists[tile][count[tile]] = i;
+            count[tile]++;
+          end
+        end
+
+        // merge by position plus lag, ties broken at random
+        forever begin
+          best = -1;
+          for (int t = 0; t < TILES; t++)
+            if (taken[t] < count[t] && (best < 0 || taken[t] + lag[t] < best)) best = taken[t] + lag[t];
+          if (best < 0) break;
+          candidates = 0;
+          for (int t = 0; t < TILES; t++)
+            if (taken[t] < count[t] && taken[t] + lag[t] == best) candidates++;
+          choice = $urandom_range(candidates - 1, 0);
+          for (int t = 0; t < TILES; t++)
+            if (taken[t] < count[t] && taken[t] + lag[t] == best) begin
+              if (choice == 0) begin
+                merged.push_back(lists[t][taken[t]]);
+                taken[t]++;
+              end
+              choice--;
+            end
+        end
+      end
+      if (merged.size() != case_beats[k])
+        fail($sformatf("interleave of super-block %0d lost beats (%0d of %0d)", k, merged.size(),
+                       case_beats[k]));
+      original.delete();
+      for (int i = 0; i < case_beats[k]; i++) original.push_back(in_beats[first_beat + i]);
+      for (int i = 0; i < case_beats[k]; i++) in_beats[first_beat + i] = original[merged[i] - first_beat];
+    end
+  endtask
+
   // run settings
 
   task automatic read_settings();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("case=%s", case_path)) case_path = test_name;
+    if (!$value$plusargs("case=%s", case_path)) case_path = (test_name == "interleave") ? "workload" : test_name;
     case_path = {"tests/cases/", case_path};
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
     if (!$value$plusargs("ring_period_ns=%f", ring_period_ns)) ring_period_ns = 5.0;
@@ -379,6 +453,7 @@ module chancel_pyr_tb;
     mode_ring_reset = (test_name == "ring_reset");
     mode_ring_write = (test_name == "ring_write");
     mode_malformed = (test_name == "malformed");
+    mode_interleave = (test_name == "interleave");
     input_gap_percent = 0;
     out_stall_percent = 0;
     ring_gap_percent = 0;
@@ -442,6 +517,8 @@ module chancel_pyr_tb;
     out_stall_left = 0;
     out_stall_phase = 0;
     core_reset_armed = 1'b0;
+    core_pulse_armed = 1'b0;
+    core_pulse_done = 1'b0;
     core_reset_now = 1'b0;
     core_release_now = 1'b0;
     core_reset_hold = 0;
@@ -817,6 +894,25 @@ module chancel_pyr_tb;
         core_release_cycle = cycle + 1;
         flags_reset();
         #(period_ns - clk_high - sample_skew);
+      end else if (core_pulse_armed) begin
+        // a pulse between two edges: only the synchronizer's clear can see it
+        core_pulse_armed = 1'b0;
+        #0.1;
+        rst_n = 1'b0;
+        #0.05;
+        if (in_ready !== 1'b0 || out_valid !== 1'b0 || irq !== 1'b0)
+          fail("core outputs did not fall with a short rst_n pulse");
+        #0.25;
+        rst_n = 1'b1;
+        $display("core reset pulse of 0.3 ns at clk cycle %0d", cycle);
+        copy_event(COPY_UNKNOWN);
+        holds_known = 1'b0;
+        holds_changed_at = $realtime;
+        ready_block_from = -1;
+        core_release_cycle = cycle + 1;
+        flags_reset();
+        core_pulse_done = 1'b1;
+        #(core_sample_delay - 0.4);
       end else if (core_reset_armed && in_valid === 1'b1 && in_ready === 1'b1) begin
         // fall just before an edge where a beat is offered; in_ready must drop with it
         core_reset_armed = 1'b0;
@@ -1385,6 +1481,7 @@ module chancel_pyr_tb;
     init_state();
     read_settings();
     load_case();
+    if (mode_interleave) interleave_case();
     fork
       core_loop();
       ring_loop();
@@ -1423,7 +1520,16 @@ module chancel_pyr_tb;
       if ((outcome[k] == COMPLETE) != case_complete[k])
         fail($sformatf("super-block %0d: the bench finds outcome %0d, the case %s", k, outcome[k],
                        case_complete[k] ? "complete" : "not complete"));
-    if (case_complete[case_superblocks - 1] && irq !== 1'b1) fail("irq is low after the last super-block");
+    // a second core reset, far shorter than a cycle, must still clear the done flag
+    if (mode_core_reset) begin
+      core_pulse_armed = 1'b1;
+      wait (core_pulse_done);
+      repeat (20) @(posedge clk);
+      if (irq !== 1'b0) fail("irq is high after a short core reset");
+      check_status_flags();
+    end else if (case_complete[case_superblocks - 1] && irq !== 1'b1) begin
+      fail("irq is low after the last super-block");
+    end
     if (mode_malformed && errors_seen == 0) fail("malformed case gave no stream error");
     if (mode_ring_write && !held_tested) fail("super-block 0 ended before the word behind the held write was offered");
 
