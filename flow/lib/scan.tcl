@@ -270,7 +270,7 @@ proc buffer_tree {port buffer fanout} {
         set sy [expr {$sy + $y}]
       }
       set name ${port}_tree_${level}_$index
-      set inst [odb::dbInst_create $block $master $name]
+      set inst [odb::dbInst_create $block $master ${name}_buffer]
       set net [odb::dbNet_create $block $name]
       foreach load $group {
         $load disconnect
@@ -285,4 +285,174 @@ proc buffer_tree {port buffer fanout} {
     incr level
   }
   return $level
+}
+
+proc is_repeater {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    switch [$mterm getIoType] {
+      INPUT {if {[$mterm getSigType] ni {POWER GROUND}} {incr inputs}}
+      OUTPUT {incr outputs}
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc repeater_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# the next scan input behind a net, through repeaters, as {iterm-or-bterm path} where path lists
+# the repeaters' input pins on the way
+proc next_scan_input {net scan_inputs out_port} {
+  set queue [list [list $net {}]]
+  set seen {}
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] current path
+    set queue [lrange $queue 1 end]
+    if {$current eq "NULL" || [dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getName] eq $out_port} {
+        return [list $bterm $path]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $scan_inputs [$iterm getInst] [[$iterm getMTerm] getName]]} {
+        return [list $iterm $path]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+        lappend queue [list [repeater_output [$iterm getInst]] [concat $path [list $iterm]]]
+      }
+    }
+  }
+  error "scan path from [$net getName] ends nowhere"
+}
+
+# links of a stitched chain, each {inst input output}, with the first and last hops
+proc trace_chain {in_port out_port {blocks {}}} {
+  global kit_scan_pins
+  set scan_inputs {}
+  foreach flop [scan_flops] {
+    dict set scan_inputs $flop [dict get $kit_scan_pins scan_in] [dict get $kit_scan_pins output]
+  }
+  foreach {inst input output} $blocks {
+    dict set scan_inputs $inst $input $output
+  }
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $in_port] getNet]
+  set links {}
+  while {1} {
+    lassign [next_scan_input $net $scan_inputs $out_port] sink path
+    if {[string match *dbBTerm $sink]} {
+      return [list $links [lindex [concat $path [list $sink]] 0]]
+    }
+    set inst [$sink getInst]
+    set output [$inst findITerm [dict get $scan_inputs $inst [[$sink getMTerm] getName]]]
+    lappend links [list $inst $sink $output]
+    set net [$output getNet]
+  }
+}
+
+proc clock_leaf {inst} {
+  global kit_scan_pins
+  set net [[$inst findITerm [dict get $kit_scan_pins clock]] getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+proc remove_idle_repeaters {} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![is_repeater $inst]} {
+        continue
+      }
+      set net [repeater_output $inst]
+      if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set again 1
+      }
+    }
+  }
+  return $removed
+}
+
+# After the tree, the flops of each run between a chain's ports and block links are ordered by the
+# leaf of the tree that clocks them, so neighbours in a chain share their clock path and need no
+# hold buffers; the order of the leaves follows the first flop of each along the old order.
+proc order_chains_by_leaf {chains {blocks {}}} {
+  global kit_scan_pins
+  set moved 0
+  foreach {in_port out_port} $chains {
+    lassign [trace_chain $in_port $out_port $blocks] links tail
+    set runs {}
+    set run {}
+    foreach link $links {
+      lassign $link inst
+      if {[[$inst getMaster] isBlock]} {
+        if {[llength $run] > 0} {
+          lappend runs [list $run $link]
+        }
+        set run {}
+      } else {
+        lappend run $link
+      }
+    }
+    if {[llength $run] > 0} {
+      lappend runs [list $run $tail]
+    }
+    foreach item $runs {
+      lassign $item run after
+      set groups {}
+      foreach link $run {
+        dict lappend groups [clock_leaf [lindex $link 0]] $link
+      }
+      set ordered [concat {*}[dict values $groups]]
+      if {$ordered eq $run} {
+        continue
+      }
+
+      # the hop after the run: a port, a block's scan input, or a repeater on the way to them
+      if {[llength $after] == 3} {
+        set follower [lindex $after 1]
+        lassign [next_scan_input [[lindex $run end 2] getNet] \
+          [dict create [$follower getInst] [list [[$follower getMTerm] getName] 1]] ""] sink path
+        set follower [lindex [concat $path [list $sink]] 0]
+      } else {
+        set follower $after
+      }
+      set feed [[lindex $run 0 1] getNet]
+      foreach link $run {
+        [lindex $link 1] disconnect
+      }
+      $follower disconnect
+      set net $feed
+      foreach link $ordered {
+        lassign $link inst input output
+        $input connect $net
+        set net [$output getNet]
+      }
+      $follower connect $net
+      incr moved [llength $run]
+    }
+  }
+  return $moved
 }
