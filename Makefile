@@ -14,7 +14,7 @@ $(shell if [ -L $(BUILD) ] && [ ! -d $(BUILD) ]; then mkdir -p "$$(readlink $(BU
 -include tb/bench.mk
 -include model/murphi/model.mk
 
-.PHONY: synth lanes eq eq-synth eq-place signoff-lock-design-bench early ci signoff \
+.PHONY: model-test synth lanes eq eq-synth eq-place signoff-lock-design-bench early ci signoff \
         $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) FORCE
 
 FORCE:
@@ -143,7 +143,13 @@ early: $(addprefix early-,$(LEVELS))
 # continuous integration: every step runs, and any failure fails the whole
 # The source checks of both levels run beside the layout steps, since they take longest.
 CI_BACKGROUND := signoff-pyr_tile signoff-chancel_pyr
-CI_STEPS := synth pyr_tile-place eq-place early-pyr_tile early-chancel_pyr pyr_tile-check
+CI_STEPS := model-test synth pyr_tile-place eq-place early-pyr_tile early-chancel_pyr pyr_tile-check \
+  check-floorplan-test
+
+# the reference model's own tests, and every case against the model
+model-test:
+	python3 -m unittest model.test_model
+	python3 model/run_model.py
 
 ci:
 	@mkdir -p $(BUILD)/ci
