@@ -167,7 +167,6 @@ module chancel_pyr_tb;
   bit config_ready [MAX_SUPERBLOCKS];
   int copy_frames [MAX_SUPERBLOCKS];
   bit resets_released;
-  bit run_done;
 
   // core side state
   longint cycle;
@@ -186,7 +185,6 @@ module chancel_pyr_tb;
   bit core_reset_armed;
   bit core_pulse_armed;
   bit core_pulse_done;
-  bit core_reset_now;
   bit core_release_now;
   int core_reset_hold;
   bit core_reset_done;
@@ -198,7 +196,6 @@ module chancel_pyr_tb;
   int superblock_index;
   int superblock_frames;
   int outcome [MAX_SUPERBLOCKS];
-  longint superblock_start_cycle [MAX_SUPERBLOCKS];
   longint superblock_last_beat_cycle [MAX_SUPERBLOCKS];
   longint superblock_end_cycle [MAX_SUPERBLOCKS];
   longint frame_first_cycle [MAX_FRAMES];
@@ -495,13 +492,11 @@ module chancel_pyr_tb;
       config_ready[i] = 1'b0;
       copy_frames[i] = 0;
       outcome[i] = RUNNING;
-      superblock_start_cycle[i] = -1;
       superblock_last_beat_cycle[i] = -1;
       superblock_end_cycle[i] = -1;
       complete_order[i] = -1;
     end
     resets_released = 1'b0;
-    run_done = 1'b0;
 
     cycle = 0;
     last_progress_cycle = 0;
@@ -519,7 +514,6 @@ module chancel_pyr_tb;
     core_reset_armed = 1'b0;
     core_pulse_armed = 1'b0;
     core_pulse_done = 1'b0;
-    core_reset_now = 1'b0;
     core_release_now = 1'b0;
     core_reset_hold = 0;
     core_reset_done = 1'b0;
@@ -658,7 +652,6 @@ module chancel_pyr_tb;
     if (superblock_frames != case_frames[superblock_index])
       fail($sformatf("super-block %0d: the committed FRAMES gives %0d frames, the case %0d",
                      superblock_index, superblock_frames, case_frames[superblock_index]));
-    superblock_start_cycle[superblock_index] = cycle;
     outcome[superblock_index] = RUNNING;
     discarding = 1'b0;
     clear_tiles();
