@@ -9,7 +9,7 @@
   "bench": {"top": "chancel_pyr_tb", "files": ["tb/chancel_pyr_tb.sv"], "inc": [], "data": ["tests/cases"],
             "plusargs": ["+test=workload", "+test=extremes", "+test=tile_order", "+test=identity",
                          "+test=backtoback", "+test=backpressure", "+test=conflicts", "+test=core_reset",
-                         "+test=ring_reset", "+test=ring_write", "+test=malformed"]},
+                         "+test=ring_reset", "+test=ring_write", "+test=malformed", "+test=interleave"]},
   "spec": "doc/interface.rst",
   "model": "model/pyr_model.py",
   "macros": ["fakeram_256x128", "pyr_tile"],

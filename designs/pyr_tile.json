@@ -8,7 +8,7 @@
             "inc": [], "data": ["tests/cases"], "instance": "dut.g_tile[5].u_tile",
             "plusargs": ["+test=workload", "+test=extremes", "+test=tile_order", "+test=identity",
                          "+test=backtoback", "+test=backpressure", "+test=conflicts", "+test=core_reset",
-                         "+test=ring_reset", "+test=ring_write", "+test=malformed"]},
+                         "+test=ring_reset", "+test=ring_write", "+test=malformed", "+test=interleave"]},
   "spec": "doc/plan.rst",
   "model": "model/pyr_model.py",
   "macros": [],
