@@ -160,3 +160,12 @@ These came from the first synthesis and placement, and change the plan's figures
      - minor
      - A skid register; ``out_ready`` now selects only load enables.
      - ``backpressure``; the next placement
+   * - I4
+     - Every stall costs only time under all traffic the design makes: decode is the only source of
+       conflicts, and a tile writes at most four words of a block pair before eight quiet cycles, so a
+       losing port's queue peaks at four entries even with the stall decision held at 0. The bench
+       checks data and handshakes, not cycle counts, so mutants in the decision's OR survive.
+     - minor
+     - None in the design. The stall stays as the requirements state it; the weakness is listed, and
+       the crossbar model check and the unit harnesses cover the stall's rules.
+     - crossbar model check; the top's mutant report
