@@ -4,6 +4,8 @@ source [file join $flow_dir lib kit.tcl]
 source [file join $flow_dir lib scan.tcl]
 source [file join $flow_dir lib checks.tcl]
 source [file join $flow_dir lib reports.tcl]
+source [file join $flow_dir lib eco.tcl]
+source [file join $flow_dir lib clock.tcl]
 
 # floorplan targets shared by both levels
 set plan_utilization 0.58

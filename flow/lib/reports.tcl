@@ -84,3 +84,84 @@ proc report_congestion {stage} {
   close $channel
   puts "$stage: global route overflow $overflow"
 }
+
+# slack at each loaded corner
+proc report_corner_summary {stage prefix {mode w}} {
+  set channel [open [report_file ${stage}_summary.txt] $mode]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set suffix [string tolower $corner]
+    set setup [sta::worst_slack -max -corner $corner]
+    set tns [sta::total_negative_slack -max -corner $corner]
+    set hold [sta::worst_slack -min -corner $corner]
+    puts $channel [format "${prefix}_${suffix}_setup_slack_ps %.1f" $setup]
+    puts $channel [format "${prefix}_${suffix}_setup_tns_ps %.1f" $tns]
+    puts $channel [format "${prefix}_${suffix}_hold_slack_ps %.1f" $hold]
+    puts [format "%s, %s at %s: setup slack %.1f, tns %.1f, hold slack %.1f" $stage $prefix $corner $setup $tns $hold]
+  }
+  close $channel
+}
+
+# insertion delay and skew of each clock at each corner, from the register clock pins
+proc report_clock_summary {stage} {
+  set file [report_file ${stage}_clocks.rpt]
+  set channel [open [report_file ${stage}_summary.txt] a]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    with_output_to_variable latency {report_clock_latency -corner $corner -digits 1}
+    with_output_to_variable skew {report_clock_skew -corner $corner -digits 1}
+    set report [open $file a]
+    puts $report "corner $corner\n$latency\n$skew"
+    close $report
+    set clock ""
+    foreach line [split $latency "\n"] {
+      regexp {^Clock (\S+)} $line -> clock
+      if {$clock ne "" && [regexp {^\s*([-\d.]+)\s+([-\d.]+)\s+latency} $line -> early late]} {
+        puts $channel "clock_${clock}_[string tolower $corner]_latency_ps $early $late"
+        set clock ""
+      }
+    }
+    # the reported skew holds the uncertainty, which is taken out again
+    set uncertainty 0.0
+    foreach line [split $skew "\n"] {
+      regexp {^Clock (\S+)} $line -> clock
+      regexp {^\s*([-\d.]+)\s+clock uncertainty} $line -> uncertainty
+      if {$clock ne "" && [regexp {^\s*([-\d.]+)\s+setup skew} $line -> value]} {
+        puts $channel [format "clock_%s_%s_skew_ps %.1f" $clock [string tolower $corner] \
+          [expr {$value - $uncertainty}]]
+        set clock ""
+      }
+    }
+  }
+  close $channel
+}
+
+# router markers and signal wire length
+proc report_route_summary {stage} {
+  set markers 0
+  set drc [report_file ${stage}_drc.rpt]
+  if {[file exists $drc]} {
+    set channel [open $drc]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp -nocase {^\s*violation type} $line]} {
+        incr markers
+      }
+    }
+    close $channel
+  }
+  set length 0.0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set length [expr {$length + [microns [$wire getLength]]}]
+    }
+  }
+  set channel [open [report_file ${stage}_summary.txt] a]
+  puts $channel "router_markers $markers"
+  puts $channel [format "wire_length_um %.0f" $length]
+  close $channel
+  puts "$stage: $markers router markers, [format %.0f $length] um of signal wire"
+}

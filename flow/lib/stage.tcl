@@ -42,17 +42,22 @@ proc read_constraints {} {
   }
 }
 
-proc open_stage {stage} {
+proc open_stage {stage {corners {}}} {
   global macro_lefs macro_libs threads
   set_thread_count $threads
-  read_kit $macro_lefs $macro_libs
+  read_kit $macro_lefs $macro_libs $corners
   read_db [stage_file $stage odb]
   read_constraints
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_kit_parasitics
   restrict_cells
 }
 
+# cells added since the grid was built get their supply pins tied here
 proc save_stage {stage} {
+  global_connect
   file mkdir [file dirname [stage_file $stage odb]]
   write_db [stage_file $stage odb]
   write_def [stage_file $stage def]

@@ -37,3 +37,8 @@ set named_paths {
   stall_in {-from [get_ports stall]}
   stall_gates {-from [get_cells stall_q*] -to [get_pins -hierarchical */ENA]}
 }
+
+# clock tree and hold, with the fast corner loaded beside the slow one
+set clock_corners {SS FF}
+set clock_max_skew 30
+set hold_margin 10

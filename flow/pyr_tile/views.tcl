@@ -1,11 +1,27 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-# one corner a session; the view leaves out the driving cell, which would be counted into every arc
+# one corner a session, with the SDC's driving cell left out, since the model would count it
+# into every arc
 set ::timing_view 1
-open_stage place
-estimate_parasitics -placement
+set ::clock_tree_built 1
+set final_dir [file join $build_dir final]
+set_thread_count $threads
+read_kit
+read_db [file join $final_dir $level.odb]
+read_constraints
+set_propagated_clock [all_clocks]
 
-file mkdir [file join $build_dir views]
-write_abstract_lef -bloat_occupied_layers [file join $build_dir views $level.lef]
+# the top derates the model's arcs with its own constraints, so the model is written without
+# the tile's derates, which would count twice
+foreach kind {-cell_delay -net_delay} {
+  set_timing_derate -early $kind 1.0
+  set_timing_derate -late $kind 1.0
+}
+set_kit_parasitics
+read_spef [file join $final_dir $level.spef]
+
 set corner [string tolower $kit_corner]
-write_timing_model -library_name ${level}_$corner [file join $build_dir views ${level}_$corner.lib]
+write_timing_model -library_name ${level}_$corner [file join $final_dir ${level}_$corner.lib]
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers [file join $final_dir $level.lef]
+}

@@ -1,0 +1,56 @@
+proc timing_met {} {
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The repair of slew and load also buffers long nets over blocks against noise, which no limit
+# asks for and which took 47,000 buffers at the top, so it runs only where a limit is broken.
+proc repair_limits {} {
+  with_output_to_variable violators {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  set count [regexp -all {VIOLATED} $violators]
+  if {$count > 0} {
+    puts "$count slew, capacitance or fanout violations"
+    repair_design
+  } else {
+    puts "no slew, capacitance or fanout violations"
+  }
+}
+
+# Setup is repaired in functional mode. With the test controls free, paths from test_mode to the
+# ring outputs miss by 2 ns against a budget that only the functional mode gives, and repair
+# would spend itself on them.
+proc repair_setup {} {
+  hold_test_controls
+  repair_timing -setup
+  unset_case_analysis [get_ports {test_mode scan_en}]
+}
+
+# Hold is repaired with the test controls free, so both the functional and the shift paths are
+# covered. Both modes hold test_mode and scan_en constant, so paths from those ports need none.
+proc repair_hold {margin} {
+  set_false_path -hold -from [get_ports {test_mode scan_en}]
+  repair_timing -hold -hold_margin $margin
+}
+
+# a repair round on the routed design: cells move only where they must, and the touched nets
+# are routed again
+proc repair_routed {stage hold_margin} {
+  global kit_fill_cells
+  remove_fillers
+  global_route -start_incremental
+  repair_limits
+  repair_setup
+  repair_hold $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  filler_placement $kit_fill_cells
+  check_placement -verbose
+  detailed_route -output_drc [report_file ${stage}_drc.rpt]
+}
