@@ -10,10 +10,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test controls
+# functional mode holds the reset bypass off; test_mode is static, and its paths to the ring
+# outputs would otherwise lead the layout's repair
+set_case_analysis 0 [get_ports test_mode]
+
 # the layout flow sets test_controls_free, so that scan shift paths get hold repair
 if {![info exists ::test_controls_free] || !$::test_controls_free} {
-  # functional mode holds scan shift and the reset bypass off
-  set_case_analysis 0 [get_ports test_mode]
+  # functional mode holds scan shift off
   set_case_analysis 0 [get_ports scan_en]
 }
 
