@@ -759,7 +759,7 @@ module chancel_pyr_tb;
     if (out_ready !== 1'b0 && out_ready !== 1'b1) fail("bench drives out_ready unknown");
 
     // the reset synchronizer keeps in_ready low for three edges after release
-    if (cycle <= core_release_cycle + 2 && in_ready !== 1'b0)
+    if (test_mode === 1'b0 && cycle <= core_release_cycle + 2 && in_ready !== 1'b0)
       fail("in_ready rose before the core reset synchronizer released");
 
     if (out_hold) begin
@@ -1444,6 +1444,58 @@ module chancel_pyr_tb;
     end
   endtask
 
+  // with test_mode high and scan_en low the design runs from the reset pins, since the bypass
+  // skips both synchronizers
+  task automatic test_mode_sequence();
+    int tag;
+    logic [15:0] value;
+
+    // both resets fall in mid-cycle, and test_mode rises while they are low
+    @(posedge clk);
+    #(clk_high);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_reset_flush();
+    discarding = 1'b1;
+    clear_tiles();
+    flags_reset();
+    holds_known = 1'b0;
+    holds_changed_at = $realtime;
+    out_hold = 1'b0;
+    ready_block_from = -1;
+    #0.05;
+    test_mode = 1'b1;
+    #0.05;
+    if (in_ready !== 1'b0 || out_valid !== 1'b0 || irq !== 1'b0)
+      fail("core outputs are not low in test mode with rst_n low");
+    if (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0)
+      fail("ring outputs are not low in test mode with ring_rst_n low");
+    $display("test mode set at clk cycle %0d with both resets low", cycle);
+
+    repeat (4) @(posedge ring_clk);
+    #(ring_high);
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    #(clk_high);
+    rst_n = 1'b1;
+    core_release_cycle = cycle + 1;
+    flags_reset();
+
+    // the ring answers, and the core takes a fresh copy and opens its input
+    ring_read(ADDRESS_ID, tag);
+    wait_read(tag, value);
+    forever begin
+      ring_read(ADDRESS_STATUS, tag);
+      wait_read(tag, value);
+      if (value[2] === 1'b0 && value[3] === 1'b1) break;
+      repeat (4) @(posedge ring_clk);
+    end
+    @(posedge clk);
+    #(clk_high);
+    if (in_ready !== 1'b1) fail("in_ready is low in test mode while the core holds a copy");
+    $display("test mode: the ring and the core run from the reset pins at clk cycle %0d", cycle);
+  endtask
+
   task automatic sequencer();
     wait (resets_released);
     write_config(0);
@@ -1523,6 +1575,7 @@ module chancel_pyr_tb;
     end else if (case_complete[case_superblocks - 1] && irq !== 1'b1) begin
       fail("irq is low after the last super-block");
     end
+    if (mode_ring_reset) test_mode_sequence();
     if (mode_malformed && errors_seen == 0) fail("malformed case gave no stream error");
     if (mode_ring_write && !held_tested) fail("super-block 0 ended before the word behind the held write was offered");
 
