@@ -29,6 +29,14 @@ module pyr_tile
   input  logic [WORD_BITS-1:0] rsp_data
 );
 
+  // the reset is registered at the tile's edge, so the top's reset synchronizer reaches only this
+  // flop across the die
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // chains are stitched in layout
   assign scan_out = '0;
 
@@ -38,7 +46,7 @@ module pyr_tile
   logic tile_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       stall_q <= 1'b0;
     end else begin
       stall_q <= stall;
@@ -68,7 +76,7 @@ module pyr_tile
   logic [BEAT_BITS-1:0] beat_data_q;
 
   always_ff @(posedge tile_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       cmd_valid_q <= 1'b0;
       halo_valid_q <= 1'b0;
       beat_valid_q <= 1'b0;
@@ -100,7 +108,7 @@ module pyr_tile
 
   pyr_decode_unit u_decode (
     .clk(tile_clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .tile_id(tile_id),
     .beat_valid(beat_valid_q),
     .beat_data(beat_data_q),
@@ -141,7 +149,7 @@ module pyr_tile
 
   pyr_tile_control u_control (
     .clk(tile_clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .port_cmd_valid(bc_cmd_valid),
     .cmd_valid(cmd_valid_q),
     .cmd(cmd_q),

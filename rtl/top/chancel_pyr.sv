@@ -38,6 +38,14 @@ module chancel_pyr
     .sync_reset_n(core_rst_n)
   );
 
+  // the logic's synchronous reset is registered once, so the synchronizer itself drives only the
+  // port gates, the tiles' own reset registers and the crossing synchronizers
+  logic logic_rst_n;
+
+  always_ff @(posedge clk) begin
+    logic_rst_n <= core_rst_n;
+  end
+
   pyr_reset_sync u_ring_reset (
     .clk(ring_clk),
     .reset_n(ring_rst_n),
@@ -120,7 +128,7 @@ module chancel_pyr
 
   pyr_stall_decision u_stall (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(logic_rst_n),
     .group_flag(group_flag),
     .stall(stall)
   );
@@ -141,7 +149,7 @@ module chancel_pyr
 
   pyr_input u_input (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(logic_rst_n),
     .scan_en(scan_en),
     .stall(stall),
     .in_valid(in_valid),
@@ -175,7 +183,7 @@ module chancel_pyr
 
   pyr_dispatch u_dispatch (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(logic_rst_n),
     .scan_en(scan_en),
     .stall(stall),
     .head_valid(queue_valid),
@@ -202,7 +210,7 @@ module chancel_pyr
 
   pyr_sequencer u_sequencer (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(logic_rst_n),
     .scan_en(scan_en),
     .stall(stall),
     .start_request(start_request),
@@ -239,7 +247,7 @@ module chancel_pyr
 
   pyr_broadcast u_broadcast (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(logic_rst_n),
     .scan_en(scan_en),
     .stall(stall),
     .cmd_valid(cmd_valid),
@@ -272,7 +280,7 @@ module chancel_pyr
 
   pyr_output u_output (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(logic_rst_n),
     .scan_en(scan_en),
     .stall(stall),
     .job_valid(job_valid),
@@ -356,7 +364,7 @@ module chancel_pyr
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     pyr_xbar_group u_group (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(logic_rst_n),
       .scan_en(scan_en),
       .stall(stall),
       .tile_req_valid(req_valid[g*SLOTS +: SLOTS]),
