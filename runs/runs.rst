@@ -2,8 +2,9 @@ Layout runs
 ===========
 
 Each row is one layout run of a level. Timing is at the slow corner in functional mode, with ideal
-clocks until the clock tree is built. A blank cell means the stage that gives the figure was not
-reached.
+clocks until the clock tree is built. From the clock tree on, hold is at the fast corner, and the
+figures are the sign-off command's where it ran on the final DEF. A blank cell means the stage that
+gives the figure was not reached.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +81,6 @@ reached.
      - 0
      -
      - 16,488
-
    * - `place-scan-tree`_
      - ``pyr_tile``
      - place
@@ -99,7 +99,53 @@ reached.
      - 0
      -
      - 16,265
+   * - `route-tile`_ 1
+     - ``pyr_tile``
+     - finish
+     - +28.4
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 4,155
+   * - `route-tile`_ 2
+     - ``pyr_tile``
+     - finish
+     - +24.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 4,197
+   * - `route-tile`_ 3
+     - ``pyr_tile``
+     - finish
+     - +30.0
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 4,117
+   * - `route-tile`_ 4
+     - ``pyr_tile``
+     - finish
+     - +36.4
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 4,076
+   * - `route-tile`_ 5
+     - ``pyr_tile``
+     - finish
+     - +35.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 4,136
 
 .. _place-first: place-first.rst
 .. _place-b3536d7: place-b3536d7.rst
 .. _place-scan-tree: place-scan-tree.rst
+.. _route-tile: route-tile.rst

@@ -8,18 +8,47 @@ proc timing_met {} {
   return 1
 }
 
-# The repair of slew and load also buffers long nets over blocks against noise, which no limit
-# asks for and which took 47,000 buffers at the top, so it runs only where a limit is broken.
-proc repair_limits {} {
+proc limit_violating_nets {} {
   with_output_to_variable violators {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
   }
-  set count [regexp -all {VIOLATED} $violators]
-  if {$count > 0} {
-    puts "$count slew, capacitance or fanout violations"
+  set nets {}
+  foreach line [split $violators "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin ne ""} {
+        dict set nets [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# The repair of slew and load also buffers long nets over blocks against noise, which no limit
+# asks for. At the top that took 47,000 buffers and did not end on global routes, so every net
+# that keeps its limits is held while the others are repaired.
+proc repair_limits {{rounds 3}} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set violating [limit_violating_nets]
+    puts "round $round: [llength $violating] nets break a slew, capacitance or fanout limit"
+    if {[llength $violating] == 0} {
+      return
+    }
+    set repair {}
+    foreach net $violating {
+      dict set repair $net 1
+    }
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $repair $net]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
     repair_design
-  } else {
-    puts "no slew, capacitance or fanout violations"
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
   }
 }
 

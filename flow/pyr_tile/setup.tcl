@@ -38,7 +38,8 @@ set named_paths {
   stall_gates {-from [get_cells stall_q*] -to [get_pins -hierarchical */ENA]}
 }
 
-# clock tree and hold, with the fast corner loaded beside the slow one
+# clock tree and hold, with the fast corner loaded beside the slow one; sign-off reads hold 3 ps
+# below the flow, and flat timing of the top 4 to 6 ps below that, which the margin covers
 set clock_corners {SS FF}
 set clock_max_skew 30
-set hold_margin 10
+set hold_margin 15
