@@ -21,6 +21,10 @@ set macro_halo 2.000
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# the top's long nets cross the tiles on M6 and M7, so wires are estimated there rather than with
+# the kit's M3-like default, which overstates their delay by about 1.6 times
+set signal_wire_layers {M6 M7}
+
 # banks in two rows of four mirrored pairs, pins facing the channel inside each pair
 set bank_pair_gap 0.0
 set bank_row_gap 0.0

@@ -52,6 +52,10 @@ proc open_stage {stage {corners {}}} {
     set_propagated_clock [all_clocks]
   }
   set_kit_parasitics
+  global signal_wire_layers
+  if {[info exists signal_wire_layers]} {
+    set_wire_rc -signal -layers $signal_wire_layers
+  }
   restrict_cells
 }
 
