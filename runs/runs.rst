@@ -145,7 +145,36 @@ gives the figure was not reached.
      - 0
      - 4,136
 
+   * - `place-top-closure`_ 2
+     - ``chancel_pyr``
+     - place
+     - -107.9
+     - -1,454
+     - +9.0
+     - 3
+     -
+     - 16,867
+   * - `place-top-closure`_ 4
+     - ``pyr_tile``
+     - place
+     - +40.6
+     - 0
+     - -7.6
+     - 0
+     -
+     - 3,801
+   * - `place-top-closure`_ 4
+     - ``chancel_pyr``
+     - place
+     - +49.0
+     - 0
+     - -2.4
+     - 1,219
+     -
+     - 15,437
+
 .. _place-first: place-first.rst
 .. _place-b3536d7: place-b3536d7.rst
 .. _place-scan-tree: place-scan-tree.rst
 .. _route-tile: route-tile.rst
+.. _place-top-closure: place-top-closure.rst
