@@ -187,8 +187,9 @@ accepted. The input unit keeps, for every tile, whether a frame is open (between
 - ``first`` is set and the tile has already received all F frames of the super-block in progress.
 
 Between super-blocks, once every tile has received its F frames, the input unit waits for the next
-super-block's first beat. A beat that is not tile 0's ``first`` beat with ``start`` set is then dropped
-without a stream error, as while discarding after a reset.
+super-block's first beat. A beat that is not tile 0's ``first`` beat with ``start`` set is then a stream
+error: it is dropped, ``irq`` rises and ``STATUS.error`` is set, and no super-block is affected. While
+discarding after a reset or an earlier error, such beats are dropped without a further error.
 
 A beat in error is taken from the stream and dropped. The super-block in progress is abandoned and
 gives no output. ``irq`` rises and ``STATUS.error`` is set. Every beat that follows is taken and dropped
