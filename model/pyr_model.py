@@ -302,7 +302,7 @@ class InputUnit:
         if first and start != (self.next_frame[tile] == 0):
             return "start flag does not match frame 0"
         if first and self.next_frame[tile] >= self.current.frames:
-            # the interface is silent here, the model treats a frame past F as an error
+            # a frame past the super-block's count
             return "frame beyond the super-block's count"
         return None
 
