@@ -15,9 +15,6 @@ set tile_height [microns [$tile getHeight]]
 set bank_width [microns [$bank getWidth]]
 set bank_height [microns [$bank getHeight]]
 
-# channels of at most 12 um on the site grid
-set channel_x [expr {floor($plan_channel / $kit_site_width) * $kit_site_width}]
-set channel_y [expr {floor($plan_channel / $kit_row_height) * $kit_row_height}]
 proc snap_x {value} {
   global kit_site_width
   return [expr {ceil($value / $kit_site_width - 1e-6) * $kit_site_width}]
@@ -27,16 +24,39 @@ proc snap_y {value} {
   return [expr {ceil($value / $kit_row_height - 1e-6) * $kit_row_height}]
 }
 
-# legs of two rows of three tiles, and the bank quarter in the south-west corner
+# the longest step of the grid, up to the limit, that puts an edge at base beyond it on the
+# layer's tracks, so the tiles' pins lie on them
+proc track_aligned {limit grid layer {base 0.0}} {
+  set pitch [microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
+  set steps [expr {int(floor($limit / $grid + 1e-6))}]
+  while {$steps > 0} {
+    set length [expr {$steps * $grid}]
+    set tracks [expr {($base + $length) / $pitch}]
+    if {abs($tracks - round($tracks)) < 1e-6} {
+      return $length
+    }
+    incr steps -1
+  }
+  error "no step of $grid um up to $limit um lies on the $layer tracks"
+}
+
+# channels of at most 12 um on the site grid, with each tile on the tracks of its pins' layers
+set channel_x [track_aligned $plan_channel $kit_site_width M5 $tile_width]
+set channel_y [track_aligned $plan_channel $kit_row_height M4 $tile_height]
+
+# legs of two rows of three tiles, and the bank quarter in the south-west corner; the tiles' pins
+# that face the south and west die edges get a channel of their own there
 set leg_width [expr {3 * $tile_width + 2 * $channel_x}]
 set leg_height [expr {2 * $tile_height + $channel_y}]
 set core_x0 $core_margin
 set core_y0 $core_margin
-set core_x1 [expr {$core_x0 + 2 * $leg_width + $channel_x}]
-set core_y1 [expr {$core_y0 + 2 * $leg_height + $channel_y}]
+set leg_x0 [expr {$core_x0 + [track_aligned $plan_channel $kit_site_width M5]}]
+set leg_y0 [expr {$core_y0 + [track_aligned $plan_channel $kit_row_height M4]}]
+set core_x1 [expr {$leg_x0 + 2 * $leg_width + $channel_x}]
+set core_y1 [expr {$leg_y0 + 2 * $leg_height + $channel_y}]
 set die_side [expr {max($core_x1, $core_y1) + $core_margin}]
-set notch_x [expr {$core_x0 + $leg_width + $channel_x}]
-set notch_y [expr {$core_y0 + $leg_height + $channel_y}]
+set notch_x [expr {$leg_x0 + $leg_width + $channel_x}]
+set notch_y [expr {$leg_y0 + $leg_height + $channel_y}]
 puts [format "tile %.3f x %.3f um, legs %.3f x %.3f um, die %.3f um square, notch from %.3f %.3f" \
   $tile_width $tile_height $leg_width $leg_height $die_side $notch_x $notch_y]
 
@@ -53,11 +73,11 @@ for {set index 0} {$index < $tiles} {incr index} {
   set group [expr {$index / 3}]
   set slot [expr {$index % 3}]
   if {$group < 2} {
-    set x [expr {$core_x0 + $slot * ($tile_width + $channel_x)}]
+    set x [expr {$leg_x0 + $slot * ($tile_width + $channel_x)}]
     set y [expr {$notch_y + ($group % 2) * ($tile_height + $channel_y)}]
   } else {
     set x [expr {$notch_x + $slot * ($tile_width + $channel_x)}]
-    set y [expr {$core_y0 + ($group % 2) * ($tile_height + $channel_y)}]
+    set y [expr {$leg_y0 + ($group % 2) * ($tile_height + $channel_y)}]
   }
   place_macro -macro_name g_tile\[$index\].u_tile -location [list $x $y] -orientation R0 -exact
 }
@@ -85,6 +105,12 @@ for {set position 0} {$position < 4} {incr position} {
       -location [list $x $y] -orientation MY -exact
     place_macro -macro_name g_group\[$group\].u_group.g_bank\[[expr {2 * $pair + 1}]\].u_bank.u_ram \
       -location [list [expr {$x + $pair_step}] $y] -orientation R0 -exact
+
+    # the placer leaves the channel to the banks' wires, which otherwise overflow at its mouths;
+    # repair may still put buffers there
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu [expr {$x + $bank_width}]] [dbu $y] \
+      [dbu [expr {$x + $pair_step}]] [dbu [expr {$y + $bank_height}]]]
+    $blockage setSoft
   }
 }
 check_macros [dict create $tile_master R0 $bank_master {R0 MY}]
@@ -101,7 +127,7 @@ set ring_in [concat ring_clk ring_rst_n ring_in_valid ring_in_ready \
   [lmap bit [lsort -integer [lmap p [get_ports ring_in_data*] {regsub {.*\[(\d+)\]} [get_full_name $p] {\1}}]] {set _ ring_in_data\[$bit\]}]]
 set ring_out [concat ring_out_valid ring_out_ready \
   [lmap bit [lsort -integer [lmap p [get_ports ring_out_data*] {regsub {.*\[(\d+)\]} [get_full_name $p] {\1}}]] {set _ ring_out_data\[$bit\]}]]
-place_pin -pin_name clk -layer M5 -location [list [expr {$notch_x + 0.5}] [expr {$notch_y - $notch_pin_gap - 0.042}]] \
+place_pin -pin_name clk -layer M5 -location [list [expr {$notch_x + $notch_clock_offset}] [expr {$notch_y - $notch_pin_gap - 0.042}]] \
   -pin_size {0.024 0.084}
 set offset $notch_pin_offset
 foreach name $ring_out {

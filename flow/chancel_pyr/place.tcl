@@ -7,8 +7,9 @@ unset_dont_touch [get_nets scan_en_tree_*]
 unset_dont_touch [get_cells scan_en_tree_*]
 
 estimate_parasitics -placement
+buffer_ports
 repair_design
-repair_timing -setup
+repair_setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

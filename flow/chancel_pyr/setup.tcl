@@ -4,9 +4,9 @@ set level chancel_pyr
 set build_dir [file join $build_root $level]
 set netlist [setting FLOW_NETLIST [file join $build_dir synth $level.v]]
 set sdc_file [setting FLOW_SDC [file join $build_dir synth $level.sdc]]
-set tile_views [file join $build_root pyr_tile views]
+set tile_views [file join $build_root pyr_tile final]
 set macro_lefs [list [file join $tile_views pyr_tile.lef]]
-set macro_libs [list [file join $tile_views pyr_tile_ss.lib]]
+set macro_libs [list [file join $tile_views pyr_tile_%s.lib]]
 
 set tile_master pyr_tile
 set bank_master fakeram_256x128
@@ -31,7 +31,9 @@ set bank_row_gap 0.0
 
 # the notch keeps out cells and signal wires on every layer the engine beside it uses
 set notch_layers {M1 M2 M3 M4 M5 M6 M7}
-set notch_pin_offset 4.0
+# pins of the notch on the M4 and M5 tracks, which lie 0.012 um off each 0.048 um step
+set notch_pin_offset 4.044
+set notch_clock_offset 0.492
 set notch_pin_gap 0.100
 set notch_rail_clearance 0.054
 set notch_pin_step 0.384
@@ -47,8 +49,10 @@ set scan_enable_fanout 16
 set grid_m5 {0.120 0.072 2.976 1.500}
 set grid_m6 {0.288 0.096 8.640 2.000}
 set grid_m7 {0.544 0.128 10.800 3.000}
-set grid_m8 {1.600 0.400 25.000 5.000}
-set grid_m9 {1.600 0.400 25.000 5.000}
+# straps of 1.6 um on M8 and M9 need 1.0 um beside a long parallel run (the LEF's spacing table),
+# and their centres stay on the 0.08 um tracks
+set grid_m8 {1.600 1.040 24.960 4.996}
+set grid_m9 {1.600 1.040 24.960 4.996}
 
 set place_density 0.60
 
@@ -59,3 +63,9 @@ set named_paths {
   broadcast {-from [get_cells u_broadcast.*] -to [get_pins g_tile*/bc_*]}
   conflict {-to [get_cells u_stall.stall*]}
 }
+
+# clock trees and hold, with the fast corner loaded beside the slow one
+set clock_corners {SS FF}
+set clock_max_skew 30
+set hold_margin 10
+set bank_clock_pin clk

@@ -58,26 +58,55 @@ proc ungated_leaf_nets {root} {
   return $leaves
 }
 
-proc attach_clock_pins {detached} {
+proc tree_buffer_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Each pin gets a buffer of its own beside it, fed from the net that feeds the nearest leaf buffer
+# of registers, so it is clocked like a sibling leaf. Hung on a leaf net itself, a group 3 bank
+# was clocked 255 ps after the leaf, over 100 um of wire shared with five more banks.
+proc attach_clock_pins {detached offset} {
   set block [ord::get_db_block]
+  set index 0
   foreach item $detached {
     lassign $item iterm root_name
     lassign [pin_location $iterm] x y
     set best ""
     set best_distance 0
     foreach net [ungated_leaf_nets [$block findNet $root_name]] {
-      lassign [pin_location [iterm_driver $net]] dx dy
+      set driver [iterm_driver $net]
+      lassign [pin_location $driver] dx dy
       set distance [expr {abs($dx - $x) + abs($dy - $y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $net
+        set best [$driver getInst]
         set best_distance $distance
       }
     }
     if {$best eq ""} {
       error "no leaf of $root_name's tree for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
+
+    # the buffer stands off the pin's edge of the macro, outside its keep-out
+    set macro [[$iterm getInst] getBBox]
+    set side [expr {$x < ([$macro xMin] + [$macro xMax]) / 2 ? -1 : 1}]
+    set buffer [odb::dbInst_create $block [$best getMaster] ${root_name}_macro_buffer_$index]
+    set net [odb::dbNet_create $block ${root_name}_macro_$index]
+    [tree_buffer_input $buffer] connect [[tree_buffer_input $best] getNet]
+    foreach output [$buffer getITerms] {
+      if {[$output isOutputSignal]} {
+        $output connect $net
+      }
+    }
+    $iterm connect $net
+    $buffer setLocation [expr {$x + $side * [dbu $offset]}] $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s/%s from %s, %.1f um off" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [$best getName] [microns $best_distance]]
+    incr index
   }
 }

@@ -52,13 +52,12 @@ proc repair_limits {{rounds 3}} {
   }
 }
 
-# Setup is repaired in functional mode. With the test controls free, paths from test_mode to the
-# ring outputs miss by 2 ns against a budget that only the functional mode gives, and repair
-# would spend itself on them.
+# Setup is repaired in functional mode, with scan_en at 0 beside test_mode, which the constraints
+# hold at 0 already; scan_en is free again for the hold repair of the shift paths.
 proc repair_setup {} {
-  hold_test_controls
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup
-  unset_case_analysis [get_ports {test_mode scan_en}]
+  unset_case_analysis [get_ports scan_en]
 }
 
 # Hold is repaired with the test controls free, so both the functional and the shift paths are
