@@ -6,7 +6,7 @@ open_stage place $clock_corners
 set banks [detach_clock_pins $bank_master $bank_clock_pin]
 clock_tree_synthesis -buf_list $kit_clock_buffer -root_buf $kit_clock_buffer \
   -max_skew $clock_max_skew
-attach_clock_pins $banks [expr {$macro_halo + 1.0}]
+attach_clock_pins $banks [expr {$macro_halo + 1.0}] [lindex $clock_corners 0] $bank_clock_choices
 report_cts -out_file [report_file clock_cts.rpt]
 
 set chain_ports {}

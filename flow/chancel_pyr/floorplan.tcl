@@ -129,8 +129,18 @@ set ring_out [concat ring_out_valid ring_out_ready \
   [lmap bit [lsort -integer [lmap p [get_ports ring_out_data*] {regsub {.*\[(\d+)\]} [get_full_name $p] {\1}}]] {set _ ring_out_data\[$bit\]}]]
 place_pin -pin_name clk -layer M5 -location [list [expr {$notch_x + $notch_clock_offset}] [expr {$notch_y - $notch_pin_gap - 0.042}]] \
   -pin_size {0.024 0.084}
+# the ring outputs on M5 keep clear of the top's M5 straps, which run up to the notch
+proc clear_of_straps {x} {
+  global grid_m5 core_x0 notch_strap_clearance
+  lassign $grid_m5 width spacing pitch offset
+  set from [expr {fmod($x - $core_x0 - $offset + $notch_strap_clearance + $width / 2, $pitch)}]
+  return [expr {$from > 2 * $width + $spacing + 2 * $notch_strap_clearance}]
+}
 set offset $notch_pin_offset
 foreach name $ring_out {
+  while {![clear_of_straps [expr {$notch_x + $offset}]]} {
+    set offset [expr {$offset + $notch_pin_step}]
+  }
   place_pin -pin_name $name -layer M5 -location [list [expr {$notch_x + $offset}] [expr {$notch_y - $notch_pin_gap - 0.042}]] \
     -pin_size {0.024 0.084}
   set offset [expr {$offset + $notch_pin_step}]

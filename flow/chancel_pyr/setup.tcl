@@ -26,7 +26,9 @@ set clock_layers M4-M7
 set signal_wire_layers {M6 M7}
 
 # banks in two rows of four mirrored pairs, pins facing the channel inside each pair
-set bank_pair_gap 0.0
+# the banks are 16.72 um wide, so pairs on the site grid stood 0.02 um apart, too close for their
+# M4; 4 sites more leave 0.236 um
+set bank_pair_gap 0.216
 set bank_row_gap 0.0
 
 # the notch keeps out cells and signal wires on every layer the engine beside it uses
@@ -37,6 +39,7 @@ set notch_clock_offset 0.492
 set notch_pin_gap 0.100
 set notch_rail_clearance 0.054
 set notch_pin_step 0.384
+set notch_strap_clearance 0.272
 
 # scan: chains 0-15 on clk, each through three tile chains, and chain 16 on ring_clk
 set scan_chains 16
@@ -69,3 +72,5 @@ set clock_corners {SS FF}
 set clock_max_skew 30
 set hold_margin 10
 set bank_clock_pin clk
+set bank_clock_choices 6
+set eco_rounds 2

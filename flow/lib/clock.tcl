@@ -67,36 +67,65 @@ proc tree_buffer_input {inst} {
   return ""
 }
 
-# Each pin gets a buffer of its own beside it, fed from the net that feeds the nearest leaf buffer
-# of registers, so it is clocked like a sibling leaf. Hung on a leaf net itself, a group 3 bank
-# was clocked 255 ps after the leaf, over 100 um of wire shared with five more banks.
-proc attach_clock_pins {detached offset} {
+proc clock_arrival {iterm clock corner} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin [get_pins $name]
+  with_output_to_variable text {report_arrival -scene $corner -digits 2 $pin}
+  if {[regexp "\\($clock \\^\\) r\\s+(\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  error "no arrival of $clock at $name"
+}
+
+# the median clock arrival at the registers of the ungated leaves, one register a leaf
+proc leaf_arrival {root corner} {
+  global kit_scan_pins
+  set clock_pin [dict get $kit_scan_pins clock]
+  set arrivals {}
+  foreach net [ungated_leaf_nets [[ord::get_db_block] findNet $root]] {
+    foreach iterm [$net getITerms] {
+      if {[is_register [$iterm getInst]] && [[$iterm getMTerm] getName] eq $clock_pin} {
+        lappend arrivals [clock_arrival $iterm $root $corner]
+        break
+      }
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# Each pin gets a buffer of its own beside it, fed like a sibling of one of the nearest leaf
+# buffers of registers behind no clock gate. Of those, the one is kept that clocks the pin nearest
+# the registers' median arrival. Hung on a leaf net itself, a bank was clocked 255 ps after the
+# leaf, over 100 um of wire shared with five more banks, and the nearest sibling alone left the far
+# banks 120 ps behind their return registers.
+proc attach_clock_pins {detached offset corner choices} {
   set block [ord::get_db_block]
+  estimate_parasitics -placement
   set index 0
   foreach item $detached {
     lassign $item iterm root_name
     lassign [pin_location $iterm] x y
-    set best ""
-    set best_distance 0
+    set candidates {}
     foreach net [ungated_leaf_nets [$block findNet $root_name]] {
       set driver [iterm_driver $net]
       lassign [pin_location $driver] dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best [$driver getInst]
-        set best_distance $distance
-      }
+      lappend candidates [list [expr {abs($dx - $x) + abs($dy - $y)}] [$driver getInst]]
     }
-    if {$best eq ""} {
+    if {[llength $candidates] == 0} {
       error "no leaf of $root_name's tree for [[$iterm getInst] getName]"
+    }
+    if {$index == 0} {
+      set target [leaf_arrival $root_name $corner]
+      puts [format "median register clock arrival of %s at %s: %.1f" $root_name $corner $target]
     }
 
     # the buffer stands off the pin's edge of the macro, outside its keep-out
     set macro [[$iterm getInst] getBBox]
     set side [expr {$x < ([$macro xMin] + [$macro xMax]) / 2 ? -1 : 1}]
-    set buffer [odb::dbInst_create $block [$best getMaster] ${root_name}_macro_buffer_$index]
+    set leaf [lindex [lsort -integer -index 0 $candidates] 0 1]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] ${root_name}_macro_buffer_$index]
     set net [odb::dbNet_create $block ${root_name}_macro_$index]
-    [tree_buffer_input $buffer] connect [[tree_buffer_input $best] getNet]
     foreach output [$buffer getITerms] {
       if {[$output isOutputSignal]} {
         $output connect $net
@@ -105,8 +134,27 @@ proc attach_clock_pins {detached offset} {
     $iterm connect $net
     $buffer setLocation [expr {$x + $side * [dbu $offset]}] $y
     $buffer setPlacementStatus PLACED
-    puts [format "%s/%s from %s, %.1f um off" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-      [$best getName] [microns $best_distance]]
+
+    set best ""
+    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 [expr {$choices - 1}]] {
+      lassign $candidate distance leaf
+      set input [tree_buffer_input $buffer]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect [[tree_buffer_input $leaf] getNet]
+      estimate_parasitics -placement
+      set error [expr {abs([clock_arrival $iterm $root_name $corner] - $target)}]
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $leaf $distance]
+      }
+    }
+    lassign $best error leaf distance
+    set input [tree_buffer_input $buffer]
+    $input disconnect
+    $input connect [[tree_buffer_input $leaf] getNet]
+    puts [format "%s/%s beside %s, %.1f um off, %.1f ps from the median" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$leaf getName] [microns $distance] $error]
     incr index
   }
 }

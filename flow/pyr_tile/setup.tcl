@@ -43,3 +43,4 @@ set named_paths {
 set clock_corners {SS FF}
 set clock_max_skew 30
 set hold_margin 15
+set eco_rounds 2
