@@ -131,12 +131,23 @@ signoff-lock-design-bench: $(addprefix signoff-,$(LEVELS))
 EARLY_pyr_tile ?= $(BUILD)/pyr_tile/place.def
 EARLY_chancel_pyr ?= $(BUILD)/chancel_pyr/synth/chancel_pyr.v
 
-# the top is judged against the tile's timing views
-EARLY_DEPS_chancel_pyr ?= $(BUILD)/pyr_tile/views/pyr_tile.lef
+# the top is judged against views of the placed tile, since CI does not route the tile
+TILE_PLACE_VIEWS := $(BUILD)/pyr_tile/views-place
+EARLY_DEPS_chancel_pyr ?= $(TILE_PLACE_VIEWS)/pyr_tile.lef
+EARLY_FLAGS_chancel_pyr ?= -D tile_views=$(TILE_PLACE_VIEWS)
+
+$(TILE_PLACE_VIEWS)/pyr_tile.lef: flow/pyr_tile/views.tcl $(BUILD)/pyr_tile/place.odb
+	@mkdir -p $(BUILD)/pyr_tile/logs
+	@for corner in SS TT FF; do \
+	  echo "layout pyr_tile placed views $$corner"; \
+	  FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_VIEW_STAGE=place FLOW_CORNER=$$corner \
+	    $(PNR) $(PNR_FLAGS) -exit flow/pyr_tile/views.tcl > $(BUILD)/pyr_tile/logs/views_place_$$corner.log 2>&1 || \
+	    { tail -n 40 $(BUILD)/pyr_tile/logs/views_place_$$corner.log; exit 1; }; \
+	done
 
 $(addprefix early-,$(LEVELS)): early-%:
 	$(MAKE) $(EARLY_$*) $(EARLY_DEPS_$*)
-	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*)
+	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*) $(EARLY_FLAGS_$*)
 
 early: $(addprefix early-,$(LEVELS))
 

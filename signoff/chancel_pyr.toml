@@ -1,10 +1,14 @@
 include = "signoff/chancel_pyr.limits.toml"
 design = "designs/chancel_pyr.json"
 
+# the routed tile's views; the early run in CI points this at the placed tile's
+[vars]
+tile_views = "build/pyr_tile/final"
+
 [files]
 synth = "build/chancel_pyr/synth/chancel_pyr.v"
-def = "build/chancel_pyr/final.def"
-gds = "build/chancel_pyr/final.gds"
+def = "build/chancel_pyr/final/chancel_pyr.def"
+gds = "build/chancel_pyr/final/chancel_pyr.gds"
 
 [[mode]]
 name = "func"
@@ -21,9 +25,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 # the hardened tile, simulated as its RTL
 [[macro]]
 name = "pyr_tile"
-lef = "build/pyr_tile/views/pyr_tile.lef"
-gds = "build/pyr_tile/final.gds"
-lib = { slow = "build/pyr_tile/views/pyr_tile_ss.lib", typical = "build/pyr_tile/views/pyr_tile_tt.lib", fast = "build/pyr_tile/views/pyr_tile_ff.lib" }
+lef = "$tile_views/pyr_tile.lef"
+gds = "build/pyr_tile/final/pyr_tile.gds"
+lib = { slow = "$tile_views/pyr_tile_ss.lib", typical = "$tile_views/pyr_tile_tt.lib", fast = "$tile_views/pyr_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

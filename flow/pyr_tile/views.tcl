@@ -5,9 +5,20 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 set ::timing_view 1
 set ::clock_tree_built 1
 set final_dir [file join $build_dir final]
+
+# the placed tile gives early views with estimated wires, for a check of the top before routing
+set view_stage [setting FLOW_VIEW_STAGE final]
+if {$view_stage eq "final"} {
+  set view_db [file join $final_dir $level.odb]
+  set view_dir $final_dir
+} else {
+  set view_db [stage_file $view_stage odb]
+  set view_dir [file join $build_dir views-$view_stage]
+  file mkdir $view_dir
+}
 set_thread_count $threads
 read_kit
-read_db [file join $final_dir $level.odb]
+read_db $view_db
 read_constraints
 set_propagated_clock [all_clocks]
 
@@ -18,10 +29,14 @@ foreach kind {-cell_delay -net_delay} {
   set_timing_derate -late $kind 1.0
 }
 set_kit_parasitics
-read_spef [file join $final_dir $level.spef]
+if {$view_stage eq "final"} {
+  read_spef [file join $final_dir $level.spef]
+} else {
+  estimate_parasitics -placement
+}
 
 set corner [string tolower $kit_corner]
-write_timing_model -library_name ${level}_$corner [file join $final_dir ${level}_$corner.lib]
+write_timing_model -library_name ${level}_$corner [file join $view_dir ${level}_$corner.lib]
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers [file join $final_dir $level.lef]
+  write_abstract_lef -bloat_occupied_layers [file join $view_dir $level.lef]
 }
