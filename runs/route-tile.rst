@@ -2,8 +2,9 @@ Routing of the tile
 ===================
 
 The tile was taken from placement through the clock tree, routing and the finish stages to a GDS,
-in five runs with 8 threads. Runs 1 to 3 used the RTL of commit ecd692a (the tile's input register
-stage), runs 4 and 5 that of commit 7277c6e. Slack comes from the sign-off command's placement,
+in six runs with 8 threads. Runs 1 to 3 used the RTL of commit ecd692a (the tile's input register
+stage), runs 4 and 5 that of commit 7277c6e and run 6 that of commit 750e806 (the reset registered
+at the tile's edge), with the constraints that hold ``test_mode`` at 0 (39a4389). Slack comes from the sign-off command's placement,
 grid, routing, slack, electrical and clocks checks on the final DEF where they were run, and from
 the flow's own reports with extracted wires where marked. Hold buffers are those that all stages
 inserted, and cell area is the flow's, taps included.
@@ -40,7 +41,7 @@ Hold margin
 Run 4 passed every check run, but sign-off read fast-corner hold at +4.7 ps where the flow read
 +7.7 ps. Flat timing of the top reads hold inside a block 4 to 6 ps worse again, so the margin of
 hold repair was raised from 10 to 15 ps. Run 5 then reads +6.9 ps at sign-off, for 770 more hold
-buffers.
+buffers, and run 6, on the new RTL, +13.1 ps.
 
 Results
 -------
@@ -90,8 +91,15 @@ Results
      - 2,238
      - 4,136
      - pass
+   * - 6
+     - RTL 750e806
+     - +41.2
+     - +13.1
+     - 2,812
+     - 4,189
+     - pass
 
-Run 5 is the tile's hand-off. Its figures at sign-off:
+Run 6 is the tile's hand-off, and its views are those the top's run 8 used. Its figures at sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -99,34 +107,34 @@ Run 5 is the tile's hand-off. Its figures at sign-off:
    * - figure
      - value
    * - setup slack, slow corner
-     - +35.1 ps, from ``u_expand.g_blend[0].weight_q[2]`` to ``product_q[21]``
+     - +41.2 ps, from ``u_control.cy[3]`` to ``u_control.row_quotients[9]``
    * - hold slack, fast corner
-     - +6.9 ps, input ``rsp_data[99]`` to ``u_store.g_word[8].word_q[99]``
+     - +13.1 ps, from ``u_decode.u_store.left[15][15]`` to ``left[1][10]``
    * - mean clock arrival (insertion delay)
-     - 187 ps slow, 138 ps typical, 111 ps fast
+     - 190 ps slow, 141 ps typical, 114 ps fast
    * - clock skew, port skew
-     - 18.7 ps, 10.0 ps
+     - 25.9 ps, 12.3 ps
    * - clock slew at the registers
-     - 27.6 ps
+     - 30.7 ps
    * - cells, cell area, utilization
-     - 24,522, 4,103 um2, 65.9%
+     - 25,311, 4,156 um2, 66.6%
    * - wire, vias
-     - 146.5 mm, 255,554
+     - 150.9 mm, 259,380
    * - router violations
      - 0
 
 The tree builder reported::
 
-  [INFO CTS-0901]  Latency 194.9 - 209.3 ps, skew 14.5 ps, largest slew at a register 37.4 ps, wire 11070 um
+  [INFO CTS-0901]  Latency 194.7 - 221.3 ps, skew 26.6 ps, largest slew at a register 45.1 ps, wire 10743 um
 
-Global routing ended without overflow after 143 gcell edges of the first routes were short of
-tracks, tightest along the west edge, where half of the 831 pins come in::
+Global routing ended without overflow after 120 gcell edges of the first routes were short of
+tracks, tightest along the west edge, where half of the pins come in::
 
-  [INFO GRT-9011] Tightest area (2.3, 46.7) (4.6, 49.0) um: 116% of what detailed routing can fill; 0.8% of the die is above 100%.
-  Total           887188        251741           28.38%             0 /  0 /  0
+  [INFO GRT-9011] Tightest area (0.0, 45.6) (2.3, 47.9) um: 114% of what detailed routing can fill; 0.9% of the die is above 100%.
+  Total           887745        260143           29.30%             0 /  0 /  0
 
-Detailed routing ended with no violation after five iterations, and the kit's LEF states no antenna
-rules, so the antenna check found nothing. Signals use M2 to M5 (26.8, 50.4, 39.7 and 27.9 mm).
+Detailed routing ended with no violation, and the kit's LEF states no antenna rules, so the
+antenna check found nothing. Signals use M2 to M5 (27.0, 51.0, 42.1 and 30.9 mm).
 
 .. image:: pyr_tile-route.png
    :width: 300
@@ -135,5 +143,5 @@ Not checked
 -----------
 
 The sign-off command's drc, lvs, power, ir and logic groups were not run on the tile, nor the
-equivalence of the routed netlist with the RTL. The views were written from run 5's database, but
-whether the top's flat timing agrees with them is for the top's runs.
+equivalence of the routed netlist with the RTL. The views were written from run 6's database, but
+whether the top's flat timing agrees with them was not checked.

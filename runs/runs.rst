@@ -144,7 +144,6 @@ gives the figure was not reached.
      - 0
      - 0
      - 4,136
-
    * - `place-top-closure`_ 2
      - ``chancel_pyr``
      - place
@@ -172,9 +171,64 @@ gives the figure was not reached.
      - 1,219
      -
      - 15,437
+   * - `route-tile`_ 6
+     - ``pyr_tile``
+     - finish
+     - +41.2
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 4,189
+   * - `route-top`_ 1
+     - ``chancel_pyr``
+     - global route, stopped
+     - -257.8
+     -
+     -
+     - 109
+     -
+     -
+   * - `route-top`_ 2
+     - ``chancel_pyr``
+     - global route, stopped
+     -
+     -
+     -
+     - 12,080
+     -
+     -
+   * - `route-top`_ 6
+     - ``chancel_pyr``
+     - route
+     - -55.6
+     - -1,102
+     - +8.8
+     - 0
+     - 83
+     - 17,536
+   * - `route-top`_ 7
+     - ``chancel_pyr``
+     - finish
+     - -88.5
+     - -156
+     - +12.7
+     - 0
+     - 7
+     - 17,007
+   * - `route-top`_ 8
+     - ``chancel_pyr``
+     - finish
+     - +20.8
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 17,070
 
 .. _place-first: place-first.rst
 .. _place-b3536d7: place-b3536d7.rst
 .. _place-scan-tree: place-scan-tree.rst
 .. _route-tile: route-tile.rst
 .. _place-top-closure: place-top-closure.rst
+.. _route-top: route-top.rst
