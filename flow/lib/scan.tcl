@@ -359,13 +359,38 @@ proc trace_chain {in_port out_port {blocks {}}} {
   while {1} {
     lassign [next_scan_input $net $scan_inputs $out_port] sink path
     if {[string match *dbBTerm $sink]} {
-      return [list $links [lindex [concat $path [list $sink]] 0]]
+      return [list $links [concat $path [list $sink]]]
     }
     set inst [$sink getInst]
     set output [$inst findITerm [dict get $scan_inputs $inst [[$sink getMTerm] getName]]]
     lappend links [list $inst $sink $output]
     set net [$output getNet]
   }
+}
+
+proc net_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Of a hop from a flop to the next scan input, given as the repeaters' input pins and the input,
+# the first pin from which on the repeaters drive the chain alone. A repeater that also drives
+# logic stays where it is, so moving the hop changes only the chain.
+proc own_hop {hop} {
+  set first [expr {[llength $hop] - 1}]
+  for {set index [expr {[llength $hop] - 2}]} {$index >= 0} {incr index -1} {
+    set net [repeater_output [[lindex $hop $index] getInst]]
+    if {[net_loads $net] != 1} {
+      break
+    }
+    set first $index
+  }
+  return [lindex $hop $first]
 }
 
 proc clock_leaf {inst} {
@@ -430,14 +455,14 @@ proc order_chains_by_leaf {chains {blocks {}}} {
         continue
       }
 
-      # the hop after the run: a port, a block's scan input, or a repeater on the way to them
-      if {[llength $after] == 3} {
-        set follower [lindex $after 1]
+      # the hop after the run, to a port or a block's scan input
+      if {[string match *dbInst [lindex $after 0]]} {
+        set input [lindex $after 1]
         lassign [next_scan_input [[lindex $run end 2] getNet] \
-          [dict create [$follower getInst] [list [[$follower getMTerm] getName] 1]] ""] sink path
-        set follower [lindex [concat $path [list $sink]] 0]
+          [dict create [$input getInst] [list [[$input getMTerm] getName] 1]] ""] sink path
+        set follower [own_hop [concat $path [list $sink]]]
       } else {
-        set follower $after
+        set follower [own_hop $after]
       }
       set feed [[lindex $run 0 1] getNet]
       foreach link $run {
