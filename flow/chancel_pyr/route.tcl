@@ -8,10 +8,11 @@ global_route -congestion_report_file [report_file route_congestion.rpt] -verbose
 estimate_parasitics -global_routing
 report_corner_summary route groute
 
-# repair on the global routes, which are updated where cells moved
+# repair on the global routes, which are updated where cells moved; the margins cover what
+# detailed routing adds, since a repair on the routed design reroutes worse at the top
 global_route -start_incremental
-repair_limits
-repair_setup
+repair_limits $route_limit_margin
+repair_setup $route_setup_margin
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -74,3 +74,7 @@ set hold_margin 10
 set bank_clock_pin clk
 set bank_clock_choices 6
 set eco_rounds 2
+
+# margins of the repair on global routes: percent of each slew and load limit, and ps of setup
+set route_limit_margin 10
+set route_setup_margin 20

@@ -44,3 +44,7 @@ set clock_corners {SS FF}
 set clock_max_skew 30
 set hold_margin 15
 set eco_rounds 2
+
+# margins of the repair on global routes: percent of each slew and load limit, and ps of setup
+set route_limit_margin 10
+set route_setup_margin 20
