@@ -83,15 +83,16 @@ for {set index 0} {$index < $tiles} {incr index} {
 }
 
 # banks: the north row for groups 0 and 1, the south row for groups 3 and 2 from west to east;
-# in each pair the west bank is mirrored so both face the channel between them
+# in each pair the west bank is mirrored so both face the channel between them. They stand in from
+# the core's edges as the legs do, so each pair's channel is open at both ends.
 set pair_step [expr {floor(($bank_width + $plan_channel) / $kit_site_width) * $kit_site_width}]
 set pair_width [expr {$pair_step + [snap_x $bank_width] + $bank_pair_gap}]
-set north_y [snap_y [expr {$core_y0 + $bank_height + $bank_row_gap}]]
+set north_y [snap_y [expr {$leg_y0 + $bank_height + $bank_row_gap}]]
 set pair_groups {0 1 3 2}
-set row_y [list $north_y $north_y $core_y0 $core_y0]
-set bank_x1 [expr {$core_x0 + 4 * $pair_width}]
+set row_y [list $north_y $north_y $leg_y0 $leg_y0]
+set bank_x1 [expr {$leg_x0 + 4 * $pair_width}]
 set bank_y1 [expr {$north_y + $bank_height}]
-if {$bank_x1 > $core_x0 + $leg_width || $bank_y1 > $core_y0 + $leg_height} {
+if {$bank_x1 > $leg_x0 + $leg_width || $bank_y1 > $leg_y0 + $leg_height} {
   error "the banks do not fit in the corner: [format %.3f $bank_x1] x [format %.3f $bank_y1] um"
 }
 for {set position 0} {$position < 4} {incr position} {
@@ -99,7 +100,7 @@ for {set position 0} {$position < 4} {incr position} {
   set y [lindex $row_y $position]
   set column [expr {$position % 2}]
   for {set pair 0} {$pair < 2} {incr pair} {
-    set x [expr {$core_x0 + (2 * $column + $pair) * $pair_width}]
+    set x [expr {$leg_x0 + (2 * $column + $pair) * $pair_width}]
     set first [expr {4 * $group + 2 * $pair}]
     place_macro -macro_name g_group\[$group\].u_group.g_bank\[[expr {2 * $pair}]\].u_bank.u_ram \
       -location [list $x $y] -orientation MY -exact
