@@ -2,9 +2,9 @@ Routing of the tile
 ===================
 
 The tile was taken from placement through the clock tree, routing and the finish stages to a GDS,
-in six runs with 8 threads. Runs 1 to 3 used the RTL of commit ecd692a (the tile's input register
-stage), runs 4 and 5 that of commit 7277c6e and run 6 that of commit 750e806 (the reset registered
-at the tile's edge), with the constraints that hold ``test_mode`` at 0 (39a4389). Slack comes from the sign-off command's placement,
+in seven runs with 8 threads. Runs 1 to 3 used the RTL of commit ecd692a (the tile's input register
+stage), runs 4 and 5 that of commit 7277c6e and runs 6 and 7 that of commit 750e806 (the reset
+registered at the tile's edge), with the constraints that hold ``test_mode`` at 0 (39a4389). Slack comes from the sign-off command's placement,
 grid, routing, slack, electrical and clocks checks on the final DEF where they were run, and from
 the flow's own reports with extracted wires where marked. Hold buffers are those that all stages
 inserted, and cell area is the flow's, taps included.
@@ -35,13 +35,30 @@ flops of each chain by the leaf that clocks them, which took the clock stage's h
 3,320 to 1,267 (run 3), and all stages together from 3,772 to 1,508. The chains keep their flops and lengths, and the floorplan check still
 traces four chains of 1,366 and 1,367 flops.
 
+Equivalence after the chain order
+---------------------------------
+
+The sign-off command's power check runs the top's bench with the routed tile in place, and on
+run 6 it read wrong pixels::
+
+  expected 0648065a063205d2056404db044d03e9
+  received 0649065a063105d2056304da044b03e8
+  BENCH FAIL workload: output beat 0 (super-block 0, row 0, beat 0 of the row) differs
+
+The equivalence check of the routed tile with its RTL failed as well, and passed on the placed
+tile and on the clock stage's database before the chains were ordered. The order moved the hop
+from a run's last flop to the next scan input from its first repeater on, and where that repeater
+(an inverter of repair) also drove logic, the logic moved with it. The hop now moves from the first
+repeater that drives nothing but the chain (8e10d8d), and the routed tile of run 7 is proved equal
+to its RTL. Runs 3 to 6, and every routed top before it, carry the fault.
+
 Hold margin
 -----------
 
 Run 4 passed every check run, but sign-off read fast-corner hold at +4.7 ps where the flow read
 +7.7 ps. Flat timing of the top reads hold inside a block 4 to 6 ps worse again, so the margin of
 hold repair was raised from 10 to 15 ps. Run 5 then reads +6.9 ps at sign-off, for 770 more hold
-buffers, and run 6, on the new RTL, +13.1 ps.
+buffers, and run 7, on the new RTL, +12.7 ps.
 
 Results
 -------
@@ -97,9 +114,16 @@ Results
      - +13.1
      - 2,812
      - 4,189
-     - pass
+     - pass, but not equal to the RTL
+   * - 7
+     - hops moved only where they serve the chain alone, routing repairs with margins
+     - +50.2
+     - +12.7
+     - 2,843
+     - 4,185
+     - pass, equal to the RTL
 
-Run 6 is the tile's hand-off, and its views are those the top's run 8 used. Its figures at sign-off:
+Run 7 is the tile's hand-off, and its views are those of the top's last run. Its figures at sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -107,19 +131,21 @@ Run 6 is the tile's hand-off, and its views are those the top's run 8 used. Its 
    * - figure
      - value
    * - setup slack, slow corner
-     - +41.2 ps, from ``u_control.cy[3]`` to ``u_control.row_quotients[9]``
+     - +50.2 ps, from ``u_expand.g_blend[0].weight_q[2]`` to ``product_q[23]``
    * - hold slack, fast corner
-     - +13.1 ps, from ``u_decode.u_store.left[15][15]`` to ``left[1][10]``
+     - +12.7 ps, from ``u_store.g_word[11].word_q[22]`` to ``u_store.g_word[9].word_q[39]``
    * - mean clock arrival (insertion delay)
      - 190 ps slow, 141 ps typical, 114 ps fast
    * - clock skew, port skew
-     - 25.9 ps, 12.3 ps
+     - 25.2 ps, 13.0 ps
    * - clock slew at the registers
-     - 30.7 ps
+     - 30.4 ps
    * - cells, cell area, utilization
-     - 25,311, 4,156 um2, 66.6%
+     - 25,282, 4,152 um2, 66.6%
    * - wire, vias
-     - 150.9 mm, 259,380
+     - 150.4 mm, 257,207
+   * - power on the bench's workload, static drop
+     - 5.22 mW, 0.16% (1.1 mV)
    * - router violations
      - 0
 
@@ -127,14 +153,14 @@ The tree builder reported::
 
   [INFO CTS-0901]  Latency 194.7 - 221.3 ps, skew 26.6 ps, largest slew at a register 45.1 ps, wire 10743 um
 
-Global routing ended without overflow after 120 gcell edges of the first routes were short of
+Global routing ended without overflow after 116 gcell edges of the first routes were short of
 tracks, tightest along the west edge, where half of the pins come in::
 
-  [INFO GRT-9011] Tightest area (0.0, 45.6) (2.3, 47.9) um: 114% of what detailed routing can fill; 0.9% of the die is above 100%.
-  Total           887745        260143           29.30%             0 /  0 /  0
+  [INFO GRT-9011] Tightest area (0.0, 46.7) (2.3, 49.0) um: 115% of what detailed routing can fill; 0.9% of the die is above 100%.
+  Total           887791        259120           29.19%             0 /  0 /  0
 
 Detailed routing ended with no violation, and the kit's LEF states no antenna rules, so the
-antenna check found nothing. Signals use M2 to M5 (27.0, 51.0, 42.1 and 30.9 mm).
+antenna check found nothing. Signals use M2 to M5 (26.4, 51.1, 42.1 and 30.8 mm).
 
 .. image:: pyr_tile-route.png
    :width: 300
@@ -142,6 +168,7 @@ antenna check found nothing. Signals use M2 to M5 (27.0, 51.0, 42.1 and 30.9 mm)
 Not checked
 -----------
 
-The sign-off command's drc, lvs, power, ir and logic groups were not run on the tile, nor the
-equivalence of the routed netlist with the RTL. The views were written from run 6's database, but
-whether the top's flat timing agrees with them was not checked.
+Run 7 passed every check of the sign-off command's layout and timing groups and its drc and lvs
+(the deck on 36 of the die's 77 windows, with the markers of the 9 rules that stock blocks break
+left out). The source and logic groups were not run on it. Flat timing of the top with the tile's
+netlist was not run, so the views were not held against it.

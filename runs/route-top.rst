@@ -1,11 +1,11 @@
 Routing of the top
 ==================
 
-The top was taken from placement to a GDS in eight runs, each with the tile's views and GDS from
-the tile's own run of the same RTL. Runs 1 to 6 used the RTL of commit 7277c6e, runs 7 and 8 that
-of commit 750e806 (the reset registered at each tile), with the constraints that hold ``test_mode``
-at 0 (39a4389). Timing is in functional mode, from the flow's reports with extracted wires unless
-marked as sign-off.
+The top was taken from placement to a GDS in eleven runs, each with the tile's views and GDS from
+the tile's own run of the same RTL and flow. Runs 1 to 6 used the RTL of commit 7277c6e, runs 7 to
+11 that of commit 750e806 (the reset registered at each tile), with the constraints that hold
+``test_mode`` at 0 (39a4389). Timing is in functional mode, from the flow's reports with extracted
+wires unless marked as sign-off.
 
 Hold buffers on the scan chains
 -------------------------------
@@ -13,7 +13,7 @@ Hold buffers on the scan chains
 The first clock stage added 16,744 hold buffers, and 11,741 of them drove a scan input. The
 serpentine chains cross the leaves of a 450 ps tree, which the 5% derates read as up to 90 ps of
 skew between neighbours. Ordering each run of a chain by clock leaf, as in the tile, took the count
-to 10,616. Most of the rest now sat at the banks' inputs, since the banks need 50 ps of hold.
+to 10,616. Most of the rest sat at the banks' inputs, since the banks need 50 ps of hold.
 
 Global routing between the tiles
 --------------------------------
@@ -28,7 +28,11 @@ The tiles' pins lie on their south and west edges. In the south row of the south
 west column of the north-west leg) those edges faced the die edge with 2 um to spare, so the wires
 of tiles 7 and 8 could leave them only over the next tile on M6. The legs now stand 11.664 um in
 from the core's west edge and 10.800 um in from its south edge, and the first global route of run 2
-ended without overflow.
+ended without overflow. Run 10 showed the same fault at the banks: the channel inside each pair
+ended at the core's south edge, and the router sent a net of a 28 by 49 um box round 259 um of wire
+out of that dead end, to a slew of 405 ps against 320. The banks now stand in from the edges as the
+legs do, and run 11 routed with no net over a limit and the tightest area at 124% of what detailed
+routing can fill, against 141% before.
 
 Repair against noise
 --------------------
@@ -56,15 +60,13 @@ The banks were clocked up to 255 ps after the leaf, and hold repair at the clock
 buffers. Each bank now has a buffer of its own beside it, fed like a sibling of a leaf buffer, which
 took the clock stage to 3,329 hold buffers and +0.2 ps of setup. With the nearest sibling alone, the
 far banks of groups 2 and 3 were still clocked 120 ps after their return registers, and run 7 missed
-setup at sign-off by 88.5 ps on ``g_group[3].u_group.g_bank[1]`` to ``u_return.q[55]``. In run 8
-each bank takes, of the six nearest siblings, the one that clocks it nearest the median register
-arrival (474 ps), which leaves the banks of groups 0 and 1 within 22 ps of it and those of groups
-2 and 3 within 65 ps.
+setup at sign-off by 88.5 ps on ``g_group[3].u_group.g_bank[1]`` to ``u_return.q[55]``. Each bank now
+takes, of the six nearest siblings, the one that clocks it nearest the median register arrival. In
+run 11 that median is 436 ps, the banks of groups 0 and 1 come within 17 ps of it, and those of
+groups 2 and 3, whose nearest leaf of registers lies 59 to 121 um away, within 37 ps.
 
-Routing faults
---------------
-
-Runs 4 to 7 each stopped on a fault of the floorplan or the grid that only routing shows:
+Faults that only routing showed
+-------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +88,23 @@ Runs 4 to 7 each stopped on a fault of the floorplan or the grid that only routi
      - 7 router markers: 6 on M4 between bank pairs that stood 0.02 um apart, and one between
        ``ring_out_data[14]`` and a VDD strap on M5
      - bank pairs 0.236 um apart, ring outputs kept 0.272 um clear of the M5 straps
+
+Equivalence and the eco stage
+-----------------------------
+
+Run 8 met setup at sign-off, but its tiles came from a tile netlist that was not equal to its RTL,
+and its own chains were ordered by the same faulty step (see the tile's routing record). From run 9
+on, the step moves only repeaters that drive the chain alone. In the top's clock stage of run 11
+it moved 20,905 flops, removed 83 repeaters that had driven only scan inputs, and moved 25
+repeaters and 7 tile scan inputs, each of which leads to a scan output or a tile's scan input
+alone; no other pin changed.
+
+In run 9 the eco stage found six nets over the slew limit and setup at -8.2 ps on the extracted
+wires. Its repair rounds rerouted the nets they touched round crowded channels, and left setup at
+-272.8 ps, and at -184.0 ps with only setup repaired. The eco stage now keeps the routed database
+where its round does worse, and the repair on the global routes aims 20 ps beyond setup and 10%
+inside each slew and load limit, so that detailed routing rarely leaves the eco stage anything to
+do. In run 11 it found nothing to repair.
 
 Results
 -------
@@ -142,10 +161,29 @@ Results
      - 0
      - 0
      - 10,872
+   * - 9
+     - chain order fixed
+     - -8.2
+     - +10.1
+     - 0
+     - 0
+     - 6,887
+   * - 10
+     - routing repairs with margins
+     - +33.7
+     - +9.7
+     - 0
+     - 0
+     - not counted
+   * - 11
+     - banks set in from the edges
+     - +56.0 (sign-off)
+     - +7.6 (sign-off)
+     - 0
+     - 0
+     - 9,474
 
-Run 8 first passed every check run but one slew limit, on ``hold63322/A`` (337 ps against 320),
-which the eco stage had not looked at. The eco stage now repairs limits too and routes again, which
-mended it with 577 more hold buffers. Its figures at sign-off:
+Run 11 is the top's hand-off. Its figures at sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -153,41 +191,38 @@ mended it with 577 more hold buffers. Its figures at sign-off:
    * - figure
      - value
    * - setup slack, slow corner
-     - +20.8 ps, from ``g_group[0].u_group.g_port[1].u_port.u_queue.read_select[1]`` to bank 2 of
-       group 0
+     - +56.0 ps, ``g_group[3].u_group.g_port[2].u_port.u_tile_side.q[134]`` to ``scan_out[15]``
    * - hold slack, fast corner, functional mode
-     - +13.5 ps, inside group 0's return queue
+     - +7.6 ps, inside group 0's return queue
    * - removal, shift mode
-     - -77.7 ps, ``rst_n`` to ``u_core_reset.u_sync.stage``, see below
+     - -59.0 ps, ``rst_n`` to ``u_core_reset.u_sync.stage``, see below
    * - mean clock arrival (insertion delay)
-     - 465 ps at the slow corner for ``clk``, 137 ps for ``ring_clk``
+     - 427 ps at the slow corner for ``clk``, 139 ps for ``ring_clk``
    * - clock skew, port skew, clock slew
-     - 55.5 ps, 14.6 ps, 29.7 ps
+     - 29.3 ps, 13.1 ps, 37.7 ps
    * - cells, cell area, utilization
-     - 100,050, 16,534 um2, 57.5%
+     - 97,752, 16,169 um2, 57.3%
    * - die
      - 457.650 um square
    * - wire, vias
-     - 2.54 m, 1,560,926
+     - 2.38 m, 1,409,267
    * - router violations
      - 0
 
-The tiles' clock pins are reached at 250 to 274 ps at the slow corner, and the tile's view adds
-about 190 ps to its registers, so the tiles' registers are clocked within 25 ps of the top's mean.
-The banks are reached at 482 to 529 ps::
+The tiles' clock pins are reached at 219 to 237 ps at the slow corner, and the tile's view adds
+about 190 ps to its registers, so the tiles' registers are clocked within 30 ps of the median of
+the top's registers. The banks are reached at 437 to 460 ps::
 
-  [INFO CTS-0901]  Latency 264.1 - 496.1 ps, skew 232.0 ps, largest slew at a register 32.0 ps, wire 64868 um
-  [INFO CTS-0901]  Latency 144.3 - 154.7 ps, skew 10.5 ps, largest slew at a register 33.1 ps, wire 1649 um
+  [INFO CTS-0901]  Latency 238.8 - 463.0 ps, skew 224.2 ps, largest slew at a register 31.5 ps, wire 61401 um
+  [INFO CTS-0901]  Latency 144.1 - 154.7 ps, skew 10.6 ps, largest slew at a register 32.4 ps, wire 2059 um
 
 The tree builder's range for ``clk`` counts the tiles' pins without the delay inside the tiles. The
-global route ended without overflow, tightest at the mouth of a bank pair channel::
+global route ended without overflow::
 
-  [INFO GRT-9011] Tightest area (181.3, 35.3) (183.5, 37.6) um: 133% of what detailed routing can fill; 10.2% of the die is above 100%.
-  Total         17627187       4571822           25.94%             0 /  0 /  0
+  [INFO GRT-9011] Tightest area (183.5, 61.6) (185.8, 63.8) um: 124% of what detailed routing can fill; 5.8% of the die is above 100%.
+  Total         17644629       4267622           24.19%             0 /  0 /  0
 
-The clock stage's 4,686 hold buffers end at 3,450 pins: 1,255 scan inputs, where a chain passes
-from one leaf or tile to the next, 512 bank inputs, which ask 50 ps of hold, and 1,336 flop data
-inputs. The route and eco stages added 6,186 more on the global routes and extracted wires.
+The clock stage added 5,358 hold buffers and the route stage 4,116.
 
 .. image:: chancel_pyr-route.png
    :width: 600
@@ -195,8 +230,8 @@ inputs. The route and eco stages added 6,186 more on the global routes and extra
 Reset removal in shift mode
 ---------------------------
 
-The shift constraints give ``rst_n`` an input delay of 0 from the mean clock arrival (431 ps), so
-sign-off checks removal at the core reset synchronizer, whose clock comes later than that mean. The flow
+The shift constraints give ``rst_n`` an input delay of 0 from the mean clock arrival, so sign-off
+checks removal at the core reset synchronizer, whose clock comes later than that mean. The flow
 repairs hold with the functional constraints, which leave ``rst_n`` out of hold, and so does not
 see it. The tester holds both resets still while it shifts, as the top's crossing list states, so
 the shift constraints can leave ``rst_n`` and ``ring_rst_n`` out of hold as the functional ones do.
@@ -204,7 +239,7 @@ the shift constraints can leave ``rst_n`` and ``ring_rst_n`` out of hold as the 
 Not checked
 -----------
 
-The sign-off command's drc and lvs were run on the tile and passed (on 36 of its 77 windows, with
-the markers of the rules that stock blocks break left out). On the top they were started after
-run 8. Power, ir, the logic groups and the equivalence of the routed netlists were not run, nor flat
-timing of the top with the tiles' netlists.
+The sign-off command's drc, lvs, power and ir were started on run 11 after this record. The logic
+groups and the equivalence of the top's routed netlist were not run; the chain order was checked by
+comparing the netlists before and after it, as above. Flat timing of the top with the tiles'
+netlists was not run.

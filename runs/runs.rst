@@ -225,6 +225,42 @@ gives the figure was not reached.
      - 0
      - 0
      - 17,070
+   * - `route-tile`_ 7
+     - ``pyr_tile``
+     - finish
+     - +50.2
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 4,185
+   * - `route-top`_ 9
+     - ``chancel_pyr``
+     - finish
+     - -8.2
+     - -10.9
+     - +10.1
+     - 0
+     - 0
+     - 16,693
+   * - `route-top`_ 10
+     - ``chancel_pyr``
+     - finish
+     - +33.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 17,182
+   * - `route-top`_ 11
+     - ``chancel_pyr``
+     - finish
+     - +56.0
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 16,735
 
 .. _place-first: place-first.rst
 .. _place-b3536d7: place-b3536d7.rst
