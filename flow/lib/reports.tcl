@@ -121,13 +121,14 @@ proc report_clock_summary {stage} {
         set clock ""
       }
     }
-    # the reported skew holds the uncertainty, which is taken out again
+    # the reported skew holds the uncertainty, which is taken out again; it counts the clock
+    # gates' enable checks too, so it runs above the skew between registers
     set uncertainty 0.0
     foreach line [split $skew "\n"] {
       regexp {^Clock (\S+)} $line -> clock
       regexp {^\s*([-\d.]+)\s+clock uncertainty} $line -> uncertainty
       if {$clock ne "" && [regexp {^\s*([-\d.]+)\s+setup skew} $line -> value]} {
-        puts $channel [format "clock_%s_%s_skew_ps %.1f" $clock [string tolower $corner] \
+        puts $channel [format "clock_%s_%s_check_skew_ps %.1f" $clock [string tolower $corner] \
           [expr {$value - $uncertainty}]]
         set clock ""
       }

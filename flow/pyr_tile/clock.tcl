@@ -28,9 +28,9 @@ check_placement -verbose
 save_stage clock
 
 estimate_parasitics -placement
-report_clock_summary clock
 report_corner_summary clock free
 hold_test_controls
 report_corner_summary clock func a
+report_clock_summary clock
 report_area_summary clock
 report_paths clock $named_paths
