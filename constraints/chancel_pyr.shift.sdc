@@ -32,8 +32,8 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-# ring pins, ring reset and chain 16 on the ring clock, the rest on the core clock
-set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*] ring_out_ready scan_in[16]}]
+# ring pins and chain 16 on the ring clock, the rest on the core clock; the resets below
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_out_ready scan_in[16]}]
 set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data[*] scan_out[16]}]
 set chain_inputs {}
 set chain_outputs {}
@@ -41,7 +41,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend chain_inputs "scan_in\[$chain\]"
   lappend chain_outputs "scan_out\[$chain\]"
 }
-set core_inputs [get_ports [concat rst_n in_valid {in_data[*]} out_ready test_mode scan_en $chain_inputs]]
+set core_inputs [get_ports [concat in_valid {in_data[*]} out_ready test_mode scan_en $chain_inputs]]
 set core_outputs [get_ports [concat in_ready out_valid {out_data[*]} irq $chain_outputs]]
 
 set_input_delay {*}$core_outside -max 3000 $core_inputs
@@ -52,6 +52,16 @@ set_input_delay {*}$ring_outside -max 3000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 3000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# resets
+# test_mode takes both resets past their synchronizers to the registers' clears, and the
+# tester holds both still while it shifts, as the scan shift simulation does. They assert
+# asynchronously, so they have no input delay and no removal or hold check; each release
+# is bounded by one period of the shift clock.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+# reset assertion has no hold requirement
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ring and core crossings
 # the tester runs the two clock pins without a fixed phase, and the crossings pass
