@@ -75,13 +75,21 @@ set tile_spef [env_value CHECKS_TILE_SPEF]
 if {$top_spef eq "" || $tile_spef eq ""} {
   set parasitics_kind none
 } else {
-  read_spef $top_spef
-  foreach tile $tiles {
-    read_spef -path $tile $tile_spef
+  # read once for each corner: read once, the fast corner's hold came out a few ps off
+  foreach corner {ss ff} {
+    read_spef -corner $corner $top_spef
+    foreach tile $tiles {
+      read_spef -corner $corner -path $tile $tile_spef
+    }
   }
 }
 puts "flat-timing: parasitics $parasitics_kind"
 
+# the port budgets count from the mean clock arrival of the built tree, which the SDC
+# finds only when told that the tree is built
+if {$clock_mode eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(CHECKS_SDC)
 if {$clock_mode eq "propagated"} {
   set_propagated_clock [all_clocks]
@@ -100,6 +108,8 @@ foreach corner {ss ff} {
     } elseif {$slack < 0} {
       fail "$corner $check: worst slack [show $slack] ps"
     }
+    # the worst path in full, clock branches included, for the record
+    report_checks -path_delay $delay -corner $corner -format full_clock_expanded -digits 1
   }
 }
 
