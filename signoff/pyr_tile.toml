@@ -42,3 +42,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
+
+# inputs that the tile's interface carries and the tile does not use
+[[allow]]
+what = "unread_input"
+names = ["bc_cmd[7]", "bc_beat_data[6]", "test_mode"]
+reason = "bit 7 of the command is reserved and bit 6 of a beat (start of a super-block) matters only to the top's input unit, so their input registers are swept; test_mode has no use in the tile, whose reset arrives registered from the top and whose clock gates take scan_en as test enable"
