@@ -185,8 +185,8 @@ ci:
 
 # every level from a clean checkout through sign-off, with the project's own checks, outside CI
 signoff: synth eq-synth
-	$(MAKE) $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
-	$(MAKE) eq-place EQ_PLACE_STAGE=final
+	$(MAKE) handoff
+	$(MAKE) eq-place EQ_PLACE_STAGE=eco
 	$(MAKE) model
 	$(MAKE) -f tools/sim.mk sim4
 	$(MAKE) -f tools/checks.mk checks

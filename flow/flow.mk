@@ -6,7 +6,7 @@ FLOW_LEVELS := pyr_tile chancel_pyr
 FLOW_STAGES := floorplan pdn gplace place clock route eco
 FLOW_CORNERS := SS TT FF
 FLOW_KIT := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-FLOW_LIB := $(filter-out flow/lib/image.tcl,$(wildcard flow/lib/*.tcl))
+FLOW_LIB := $(filter-out flow/lib/image.tcl flow/lib/views.tcl,$(wildcard flow/lib/*.tcl))
 OPENROAD ?= openroad
 CONVERT ?= convert
 PYTHON ?= python3
@@ -101,8 +101,34 @@ $(FLOW_BUILD)/chancel_pyr/final/chancel_pyr.gds: $(FLOW_TILE_FINAL)/pyr_tile.gds
 
 pyr_tile-views: $(FLOW_TILE_VIEWS)
 
+# the top's abstract and timing views, for the chip
+FLOW_TOP_FINAL := $(FLOW_BUILD)/chancel_pyr/final
+FLOW_TOP_VIEWS := $(FLOW_TOP_FINAL)/chancel_pyr.lef $(foreach corner,ss tt ff,$(FLOW_TOP_FINAL)/chancel_pyr_$(corner).lib)
+
+$(FLOW_TOP_VIEWS) &: flow/chancel_pyr/views.tcl flow/lib/views.tcl $(FLOW_TOP_FINAL)/chancel_pyr.odb
+	@for corner in $(FLOW_CORNERS); do \
+	  echo "layout chancel_pyr views $$corner"; \
+	  $(flow_env) FLOW_CORNER=$$corner $(PNR) $(PNR_FLAGS) -exit flow/chancel_pyr/views.tcl \
+	    > $(FLOW_BUILD)/chancel_pyr/logs/views_$$corner.log 2>&1 || \
+	    { tail -n 40 $(FLOW_BUILD)/chancel_pyr/logs/views_$$corner.log; exit 1; }; \
+	done
+
+chancel_pyr-views: $(FLOW_TOP_VIEWS)
+
+# each level's constraints of both modes beside its views
+FLOW_MODES := func shift
+define flow_sdc
+$(FLOW_BUILD)/$1/final/$1.$2.sdc: constraints/$1.$2.sdc $(FLOW_BUILD)/$1/final/$1.odb
+	cp constraints/$1.$2.sdc $$@
+endef
+$(foreach level,$(FLOW_LEVELS),$(foreach mode,$(FLOW_MODES),$(eval $(call flow_sdc,$(level),$(mode)))))
+
+# what the chip takes of each level: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC
+handoff: layout $(FLOW_TILE_VIEWS) $(FLOW_TOP_VIEWS) \
+  $(foreach level,$(FLOW_LEVELS),$(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/$(level)/final/$(level).$(mode).sdc))
+
 .PHONY: $(foreach level,$(FLOW_LEVELS),$(addprefix $(level)-,$(FLOW_STAGES) finish gds check)) \
-        pyr_tile-views layout layout-images layout-check check-floorplan-test
+        pyr_tile-views chancel_pyr-views handoff layout layout-images layout-check check-floorplan-test
 
 layout: $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/final/$(level).gds)
 
