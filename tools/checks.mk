@@ -14,8 +14,8 @@ CHECKS_BUILD ?= build
 checks_latest = $(firstword $(wildcard $(addprefix $(CHECKS_BUILD)/$1/,$2)) $(CHECKS_BUILD)/$1/$3)
 TILE_NETLIST ?= $(CHECKS_BUILD)/pyr_tile/synth/pyr_tile.v
 TOP_NETLIST ?= $(CHECKS_BUILD)/chancel_pyr/synth/chancel_pyr.v
-TILE_LAYOUT ?= $(call checks_latest,pyr_tile,final.def route.def place.def,synth/pyr_tile.v)
-TOP_LAYOUT ?= $(call checks_latest,chancel_pyr,final.def route.def place.def,synth/chancel_pyr.v)
+TILE_LAYOUT ?= $(call checks_latest,pyr_tile,final/pyr_tile.def route.def place.def,synth/pyr_tile.v)
+TOP_LAYOUT ?= $(call checks_latest,chancel_pyr,final/chancel_pyr.def route.def place.def,synth/chancel_pyr.v)
 
 CHECKS_RTL := rtl/pyr_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) \
   $(sort $(wildcard rtl/top/*.sv))
@@ -90,7 +90,7 @@ checks-slvt-bad:
 	else echo "BAD-INPUT PASS the SLVT share failed a netlist of 40% SLVT cells"; fi
 
 # scan shift simulation on netlists written from the layout databases
-checks_db = $(firstword $(wildcard $(addprefix $(CHECKS_BUILD)/$1/,final.odb route.odb cts.odb place.odb)))
+checks_db = $(firstword $(wildcard $(addprefix $(CHECKS_BUILD)/$1/,final/$1.odb route.odb clock.odb place.odb)))
 TILE_DB ?= $(call checks_db,pyr_tile)
 TOP_DB ?= $(call checks_db,chancel_pyr)
 TILE_SCAN_NETLIST ?= $(CHECKS_DIR)/netlists/pyr_tile.v
@@ -183,8 +183,8 @@ TIMING_TILE_NETLIST ?= $(TILE_SCAN_NETLIST)
 TIMING_SDC ?= constraints/chancel_pyr.func.sdc
 
 # extracted parasitics once routed, else placement estimates written from the databases
-TOP_SPEF ?= $(wildcard $(CHECKS_BUILD)/chancel_pyr/final.spef)
-TILE_SPEF ?= $(wildcard $(CHECKS_BUILD)/pyr_tile/final.spef)
+TOP_SPEF ?= $(wildcard $(CHECKS_BUILD)/chancel_pyr/final/chancel_pyr.spef)
+TILE_SPEF ?= $(wildcard $(CHECKS_BUILD)/pyr_tile/final/pyr_tile.spef)
 TIMING_PARASITICS := $(if $(and $(TOP_SPEF),$(TILE_SPEF)),extracted,placement estimates)
 TIMING_TOP_SPEF := $(or $(TOP_SPEF),$(CHECKS_DIR)/spef/chancel_pyr.spef)
 TIMING_TILE_SPEF := $(or $(TILE_SPEF),$(CHECKS_DIR)/spef/pyr_tile.spef)
@@ -200,7 +200,7 @@ $(CHECKS_DIR)/spef/%.spef:
 	@rm -f $@
 	@test -n "$$(cat $(@D)/$*.source)" || { echo "FAIL no layout database of $*, so no parasitics to estimate"; exit 1; }
 	@CHECKS_DB=$$(cat $(@D)/$*.source) CHECKS_SPEF=$@ CHECKS_RC=$(PLATFORM_DIR)/setRC.tcl \
-	  CHECKS_LIBS="$(call checks_libs,SS) $(wildcard $(CHECKS_BUILD)/pyr_tile/views/pyr_tile_ss.lib)" \
+	  CHECKS_LIBS="$(call checks_libs,SS) $(wildcard $(CHECKS_BUILD)/pyr_tile/final/pyr_tile_ss.lib)" \
 	  $(PNR) $(PNR_FLAGS) -exit scripts/checks/estimate_spef.tcl > $(@D)/$*.log 2>&1 || \
 	  { tail -20 $(@D)/$*.log; exit 1; }
 
@@ -247,7 +247,7 @@ checks-timing-bad:
 	@echo "BAD-INPUT PASS flat timing failed a late tile clock and a slow broadcast path, and passed the small hierarchy"
 
 # starting utilization of the tile and the top's channels, by the floorplan check
-checks_def = $(firstword $(wildcard $(addprefix $(CHECKS_BUILD)/$1/,final.def route.def cts.def place.def)))
+checks_def = $(firstword $(wildcard $(addprefix $(CHECKS_BUILD)/$1/,final/$1.def route.def clock.def place.def)))
 TILE_DEF ?= $(call checks_def,pyr_tile)
 TOP_DEF ?= $(call checks_def,chancel_pyr)
 TILE_FLOORPLAN_DEF ?= $(CHECKS_BUILD)/pyr_tile/floorplan.def
