@@ -206,6 +206,10 @@ module chancel_pyr_tb;
   longint tail_cycles_max;
   int errors_seen;
 
+  // pause before a later frame
+  int frame_pause_beat;
+  int frame_pause_left;
+
   // irq flags as the bench expects them
   bit flag_done;
   bit flag_error;
@@ -531,6 +535,8 @@ module chancel_pyr_tb;
     end
     complete_count = 0;
     frame_cycles_max = 0;
+    frame_pause_beat = -1;
+    frame_pause_left = 0;
     tail_cycles_max = 0;
     errors_seen = 0;
 
@@ -860,9 +866,26 @@ module chancel_pyr_tb;
     end
   endtask
 
+  // in the malformed run tile 0's first beat of a later frame waits 300 to 500 cycles, so that a
+  // stream error there lands while the tiles run passes with bank reads in flight
+  function automatic bit frame_pause(input int number);
+    logic [255:0] beat;
+    beat = in_beats[number];
+    if (!mode_malformed || discarding || beat[3:0] != 4'd0 || !beat[4] || tile_next_frame[0] == 0)
+      return 1'b0;
+    if (frame_pause_beat != number) begin
+      frame_pause_beat = number;
+      frame_pause_left = $urandom_range(500, 300);
+    end
+    if (frame_pause_left == 0) return 1'b0;
+    frame_pause_left--;
+    return 1'b1;
+  endfunction
+
   task automatic drive_core();
     if (in_taken || in_valid !== 1'b1) begin
-      if (in_index < beat_total && may_offer(in_index) && !chance(input_gap_percent)) begin
+      if (in_index < beat_total && may_offer(in_index) && !frame_pause(in_index)
+          && !chance(input_gap_percent)) begin
         in_valid = 1'b1;
         in_data = in_beats[in_index];
       end else begin
