@@ -18,19 +18,18 @@ foreach flop [scan_flops] {
 set column [dbu [expr {[microns [[[ord::get_db_block] getCoreArea] dx]] / 48.0}]]
 set core_parts [split_even [serpentine $core_flops $column] $scan_chains]
 
-# chain k: half its share of the top's flops, tile chains 3k to 3k + 2, then the other half, so
-# that both ports meet a flop of the top and no port path crosses the die
+# chain k: tile chains 3k to 3k + 2, linked as the RTL links them, then its share of the top's
+# flops, so that the tiles' scan inputs keep the RTL's drivers and equal it in equivalence
 set block [ord::get_db_block]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  lassign [split_even [lindex $core_parts $chain] 2] head tail
-  set links $head
+  set links {}
   for {set part 0} {$part < 3} {incr part} {
     set tile_chain [expr {3 * $chain + $part}]
     set tile [$block findInst g_tile\[[expr {$tile_chain / $scan_tile_chains}]\].u_tile]
     set bit [expr {$tile_chain % $scan_tile_chains}]
     lappend links [list $tile scan_in\[$bit\] scan_out\[$bit\]]
   }
-  lappend links {*}$tail
+  lappend links {*}[lindex $core_parts $chain]
   stitch_chain scan_$chain scan_in\[$chain\] scan_out\[$chain\] $links
   puts "chain $chain: [llength [lindex $core_parts $chain]] flops and three tile chains"
 }
