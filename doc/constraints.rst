@@ -134,7 +134,11 @@ Both resets assert asynchronously and have no input delay in functional mode. A 
 period of their own clock, 943 ps from ``rst_n`` and 5,000 ps from ``ring_rst_n``, bounds the path to
 the synchronizer clears and to the port gates that drop ``in_ready``, ``out_valid``, ``irq``,
 ``ring_in_ready`` and ``ring_out_valid``. Their hold checks are false paths. In shift mode
-``test_mode`` routes the resets straight from the pins, so they are timed like the other inputs.
+``test_mode`` routes the resets straight from the pins past their synchronizers, and the tester holds
+both still while it shifts. They keep no input delay there either: each release is bounded by one
+shift period (10,000 ps), and removal and hold are false paths. With an input delay of 0 from the
+mean clock arrival, the core reset synchronizer, clocked later than that mean, missed removal by
+59 ps at the slow corner.
 
 Every path between ``clk`` and ``ring_clk`` passes a two-flop synchronizer (the commit handshake, the
 status flags) or is held stable while a synchronized request loads it (the configuration copy). These
