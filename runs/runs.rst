@@ -261,6 +261,24 @@ gives the figure was not reached.
      - 0
      - 0
      - 16,735
+   * - `signoff-first`_
+     - ``pyr_tile``
+     - whole sign-off
+     - +50.2
+     - 0
+     - +12.7
+     - 0
+     - pass
+     - 4,152
+   * - `signoff-first`_
+     - ``chancel_pyr``
+     - whole sign-off
+     - +18.1
+     - 0
+     - +8.2
+     - 0
+     - pass
+     - 16,292
 
 .. _place-first: place-first.rst
 .. _place-b3536d7: place-b3536d7.rst
@@ -268,3 +286,4 @@ gives the figure was not reached.
 .. _route-tile: route-tile.rst
 .. _place-top-closure: place-top-closure.rst
 .. _route-top: route-top.rst
+.. _signoff-first: signoff-first.rst
