@@ -119,8 +119,8 @@ eq-synth: $(BUILD)/pyr_tile/eq/synth/passed
 eq-place: $(BUILD)/pyr_tile/eq/$(EQ_PLACE_STAGE)/passed
 eq: eq-synth eq-place
 
-# sign-off of the sources: lock, design and bench, and mutants once the bench passes
-SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants
+# sign-off of the sources: lock, design, bench and coverage, and mutants once the bench passes
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_SOURCE_CHECKS)

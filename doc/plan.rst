@@ -367,3 +367,11 @@ queue, a return register and a four-entry return queue, at 139 or 128 bits an en
 model check shows that three entries overflow in either queue, so the depths stand. The top is
 within the sign-off ceiling of 1.5 times its limit of 36,000 cells, but not within the plan's
 estimate, and this is listed as an open finding of the design review.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 750e806, the RTL of the routed layouts of both levels that passed their
+first whole sign-off runs (at 6636b8b and 5daa153). Since then the sign-off command's coverage check runs in CI with the
+bench, and a change to ``rtl/`` needs a reason from a report, a review finding or a failing test,
+named in its commit message.
