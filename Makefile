@@ -136,14 +136,11 @@ TILE_PLACE_VIEWS := $(BUILD)/pyr_tile/views-place
 EARLY_DEPS_chancel_pyr ?= $(TILE_PLACE_VIEWS)/pyr_tile.lef
 EARLY_FLAGS_chancel_pyr ?= -D tile_views=$(TILE_PLACE_VIEWS)
 
-$(TILE_PLACE_VIEWS)/pyr_tile.lef: flow/pyr_tile/views.tcl $(BUILD)/pyr_tile/place.odb
-	@mkdir -p $(BUILD)/pyr_tile/logs
-	@for corner in SS TT FF; do \
-	  echo "layout pyr_tile placed views $$corner"; \
-	  FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_VIEW_STAGE=place FLOW_CORNER=$$corner \
-	    $(PNR) $(PNR_FLAGS) -exit flow/pyr_tile/views.tcl > $(BUILD)/pyr_tile/logs/views_place_$$corner.log 2>&1 || \
-	    { tail -n 40 $(BUILD)/pyr_tile/logs/views_place_$$corner.log; exit 1; }; \
-	done
+$(BUILD)/pyr_tile/stamps/views-place.sha: $(BUILD)/pyr_tile/place.odb FORCE
+	$(call content_stamp,$(call flow_inputs,pyr_tile,views) $(BUILD)/pyr_tile/place.odb,$(FLOW_CORNERS))
+
+$(TILE_PLACE_VIEWS)/pyr_tile.lef: $(BUILD)/pyr_tile/stamps/views-place.sha
+	$(call flow_views,pyr_tile,place)
 
 $(addprefix early-,$(LEVELS)): early-%:
 	$(MAKE) $(EARLY_$*) $(EARLY_DEPS_$*)

@@ -1,4 +1,7 @@
-# Layout of both levels from the floorplan to GDS and the tile's views. PNR comes from tools/tools.mk.
+# Layout of both levels from the floorplan to GDS and the hand-off views. PNR comes from tools/tools.mk.
+# Each stage runs again only when the content of its inputs changes: a stamp of their hashes stands
+# between it and the stage before, so new dates alone (a fresh clone) rerun nothing, and a stage
+# that writes the same database again stops the rerun there.
 
 FLOW_BUILD ?= build
 FLOW_THREADS ?= $(or $(THREADS),8)
@@ -6,7 +9,7 @@ FLOW_LEVELS := pyr_tile chancel_pyr
 FLOW_STAGES := floorplan pdn gplace place clock route eco
 FLOW_CORNERS := SS TT FF
 FLOW_KIT := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-FLOW_LIB := $(filter-out flow/lib/image.tcl flow/lib/views.tcl,$(wildcard flow/lib/*.tcl))
+FLOW_LIB := $(filter-out flow/lib/image.tcl,$(wildcard flow/lib/*.tcl))
 OPENROAD ?= openroad
 CONVERT ?= convert
 PYTHON ?= python3
@@ -16,53 +19,73 @@ KLAYOUT ?= klayout
 FLOW_LEFS := $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(FLOW_KIT)/lef/fakeram_256x128.lef
 FLOW_GDS := $(foreach vt,R L SL,$(FLOW_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-FLOW_TILE_FINAL := $(FLOW_BUILD)/pyr_tile/final
-FLOW_TILE_VIEWS := $(FLOW_TILE_FINAL)/pyr_tile.lef $(foreach corner,ss tt ff,$(FLOW_TILE_FINAL)/pyr_tile_$(corner).lib)
 
 flow_env = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS)
+
+# stages that both levels run alike lie in flow/stages, the others in the level's folder
+FLOW_SHARED := place route eco finish views
+flow_script = $(if $(filter $2,$(FLOW_SHARED)),flow/stages/$2.tcl,flow/$1/$2.tcl)
+flow_inputs = $(call flow_script,$1,$2) flow/$1/setup.tcl $(FLOW_LIB)
 
 # $(call flow_run,LEVEL,STAGE)
 define flow_run
 	@mkdir -p $(FLOW_BUILD)/$1/logs
 	@echo "layout $1 $2"
-	@$(flow_env) $(PNR) $(PNR_FLAGS) -exit flow/$1/$2.tcl > $(FLOW_BUILD)/$1/logs/$2.log 2>&1 || \
+	@$(flow_env) FLOW_LEVEL=$1 $(PNR) $(PNR_FLAGS) -exit $(call flow_script,$1,$2) > $(FLOW_BUILD)/$1/logs/$2.log 2>&1 || \
 	  { tail -n 40 $(FLOW_BUILD)/$1/logs/$2.log; echo "layout $1 $2 failed, see $(FLOW_BUILD)/$1/logs/$2.log"; exit 1; }
 endef
 
+# $(call flow_views,LEVEL,STAGE,FOLDER): a timing view of each corner in a session of its own
+define flow_views
+	@mkdir -p $(FLOW_BUILD)/$1/logs
+	@for corner in $(FLOW_CORNERS); do \
+	  echo "layout $1 views of $2, $$corner"; \
+	  $(flow_env) FLOW_LEVEL=$1 FLOW_VIEW_STAGE=$2 FLOW_CORNER=$$corner $(PNR) $(PNR_FLAGS) \
+	    -exit flow/stages/views.tcl > $(FLOW_BUILD)/$1/logs/views_$2_$$corner.log 2>&1 || \
+	    { tail -n 40 $(FLOW_BUILD)/$1/logs/views_$2_$$corner.log; exit 1; }; \
+	done
+endef
+
+# $(call flow_stage,LEVEL,STAGE,OUTPUT,INPUTS): the stage runs when its stamp changes
+define flow_stage
+$(FLOW_BUILD)/$1/stamps/$2.sha: $4 FORCE
+	$$(call content_stamp,$(call flow_inputs,$1,$2) $4,$(FLOW_THREADS))
+
+$(FLOW_BUILD)/$1/$3: $(FLOW_BUILD)/$1/stamps/$2.sha
+	$$(call flow_run,$1,$2)
+endef
+
+FLOW_FLOORPLAN_INPUTS_pyr_tile :=
+FLOW_FLOORPLAN_INPUTS_chancel_pyr = $(FLOW_TILE_VIEWS)
+
 # each stage reads the database of the one before
 define flow_level
-$(FLOW_BUILD)/$1/floorplan.odb: flow/$1/floorplan.tcl flow/$1/setup.tcl $(FLOW_LIB) \
-    $(FLOW_BUILD)/$1/synth/$1.v $(FLOW_BUILD)/$1/synth/$1.sdc
-	$$(call flow_run,$1,floorplan)
+$(call flow_stage,$1,floorplan,floorplan.odb,$(FLOW_BUILD)/$1/synth/$1.v $(FLOW_BUILD)/$1/synth/$1.sdc $(FLOW_FLOORPLAN_INPUTS_$1))
+$(call flow_stage,$1,pdn,pdn.odb,$(FLOW_BUILD)/$1/floorplan.odb)
+$(call flow_stage,$1,gplace,gplace.odb,$(FLOW_BUILD)/$1/pdn.odb)
+$(call flow_stage,$1,place,place.odb,$(FLOW_BUILD)/$1/gplace.odb)
+$(call flow_stage,$1,clock,clock.odb,$(FLOW_BUILD)/$1/place.odb)
+$(call flow_stage,$1,route,route.odb,$(FLOW_BUILD)/$1/clock.odb)
+$(call flow_stage,$1,eco,eco.odb,$(FLOW_BUILD)/$1/route.odb)
+$(call flow_stage,$1,finish,final/$1.odb,$(FLOW_BUILD)/$1/eco.odb)
 
-$(FLOW_BUILD)/$1/pdn.odb: flow/$1/pdn.tcl $(FLOW_BUILD)/$1/floorplan.odb
-	$$(call flow_run,$1,pdn)
+$(FLOW_BUILD)/$1/stamps/gds.sha: $(FLOW_BUILD)/$1/final/$1.odb $(FLOW_GDS_INPUTS_$1) FORCE
+	$$(call content_stamp,flow/lib/gds.py $(FLOW_BUILD)/$1/final/$1.def $(FLOW_GDS_INPUTS_$1),$(FLOW_LEFS) $(FLOW_GDS))
 
-$(FLOW_BUILD)/$1/gplace.odb: flow/$1/gplace.tcl $(FLOW_BUILD)/$1/pdn.odb
-	$$(call flow_run,$1,gplace)
-
-$(FLOW_BUILD)/$1/place.odb: flow/$1/place.tcl $(FLOW_BUILD)/$1/gplace.odb
-	$$(call flow_run,$1,place)
-
-$(FLOW_BUILD)/$1/clock.odb: flow/$1/clock.tcl $(FLOW_BUILD)/$1/place.odb
-	$$(call flow_run,$1,clock)
-
-$(FLOW_BUILD)/$1/route.odb: flow/$1/route.tcl $(FLOW_BUILD)/$1/clock.odb
-	$$(call flow_run,$1,route)
-
-$(FLOW_BUILD)/$1/eco.odb: flow/$1/eco.tcl $(FLOW_BUILD)/$1/route.odb
-	$$(call flow_run,$1,eco)
-
-$(FLOW_BUILD)/$1/final/$1.odb: flow/$1/finish.tcl $(FLOW_BUILD)/$1/eco.odb
-	$$(call flow_run,$1,finish)
-
-$(FLOW_BUILD)/$1/final/$1.gds: flow/lib/gds.py $(FLOW_BUILD)/$1/final/$1.odb
+$(FLOW_BUILD)/$1/final/$1.gds: $(FLOW_BUILD)/$1/stamps/gds.sha
 	@echo "layout $1 gds"
 	@$(KLAYOUT) -zz -r flow/lib/gds.py -rd tech_file=$(FLOW_KIT)/KLayout/asap7.lyt \
 	  -rd def_file=$(FLOW_BUILD)/$1/final/$1.def -rd out=$$@ \
 	  -rd lefs="$(FLOW_LEFS) $(FLOW_GDS_LEFS_$1)" -rd gds="$(FLOW_GDS) $(FLOW_GDS_$1)" \
 	  -rd allow_empty='$(FLOW_GDS_EMPTY_$1)' > $(FLOW_BUILD)/$1/logs/gds.log 2>&1 || \
 	  { tail -n 20 $(FLOW_BUILD)/$1/logs/gds.log; rm -f $$@; exit 1; }
+
+# the level's abstract and a timing view of each corner, for the level above and the chip
+$(FLOW_BUILD)/$1/stamps/views.sha: $(FLOW_BUILD)/$1/final/$1.odb $(FLOW_FLOORPLAN_INPUTS_$1) FORCE
+	$$(call content_stamp,$(call flow_inputs,$1,views) $(FLOW_BUILD)/$1/final/$1.odb $(FLOW_BUILD)/$1/final/$1.spef $(FLOW_FLOORPLAN_INPUTS_$1),$(FLOW_CORNERS))
+
+$(FLOW_VIEWS_$1) &: $(FLOW_BUILD)/$1/stamps/views.sha
+	$$(call flow_views,$1,final)
 
 $(FLOW_BUILD)/$1/%.png: flow/lib/image.tcl $(FLOW_BUILD)/$1/%.odb
 	@echo "picture $1 $$*"
@@ -74,61 +97,41 @@ $(foreach stage,$(FLOW_STAGES),$1-$(stage): $(FLOW_BUILD)/$1/$(stage).odb
 )
 $1-finish: $(FLOW_BUILD)/$1/final/$1.odb
 $1-gds: $(FLOW_BUILD)/$1/final/$1.gds
+$1-views: $(FLOW_VIEWS_$1)
 
 $1-check: $(FLOW_BUILD)/$1/place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $1 --setup flow/$1/setup.tcl \
 	  --def $(FLOW_BUILD)/$1/place.def --build $(FLOW_BUILD)
 endef
 
+FLOW_VIEWS_pyr_tile := $(FLOW_BUILD)/pyr_tile/final/pyr_tile.lef \
+  $(foreach corner,ss tt ff,$(FLOW_BUILD)/pyr_tile/final/pyr_tile_$(corner).lib)
+FLOW_VIEWS_chancel_pyr := $(FLOW_BUILD)/chancel_pyr/final/chancel_pyr.lef \
+  $(foreach corner,ss tt ff,$(FLOW_BUILD)/chancel_pyr/final/chancel_pyr_$(corner).lib)
+FLOW_TILE_VIEWS := $(FLOW_VIEWS_pyr_tile)
+
 # the top takes the tile's layout whole, and the banks, which have no layout, stay empty cells
-FLOW_GDS_LEFS_chancel_pyr := $(FLOW_TILE_FINAL)/pyr_tile.lef
-FLOW_GDS_chancel_pyr := $(FLOW_TILE_FINAL)/pyr_tile.gds
+FLOW_GDS_LEFS_chancel_pyr := $(FLOW_BUILD)/pyr_tile/final/pyr_tile.lef
+FLOW_GDS_chancel_pyr := $(FLOW_BUILD)/pyr_tile/final/pyr_tile.gds
+FLOW_GDS_INPUTS_chancel_pyr := $(FLOW_GDS_LEFS_chancel_pyr) $(FLOW_GDS_chancel_pyr)
 FLOW_GDS_EMPTY_chancel_pyr := fakeram_256x128
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
-
-# the tile's abstract and a timing view of each corner, for the top
-$(FLOW_TILE_VIEWS) &: flow/pyr_tile/views.tcl $(FLOW_TILE_FINAL)/pyr_tile.odb
-	@for corner in $(FLOW_CORNERS); do \
-	  echo "layout pyr_tile views $$corner"; \
-	  $(flow_env) FLOW_CORNER=$$corner $(PNR) $(PNR_FLAGS) -exit flow/pyr_tile/views.tcl \
-	    > $(FLOW_BUILD)/pyr_tile/logs/views_$$corner.log 2>&1 || \
-	    { tail -n 40 $(FLOW_BUILD)/pyr_tile/logs/views_$$corner.log; exit 1; }; \
-	done
-
-$(FLOW_BUILD)/chancel_pyr/floorplan.odb: $(FLOW_TILE_VIEWS)
-$(FLOW_BUILD)/chancel_pyr/final/chancel_pyr.gds: $(FLOW_TILE_FINAL)/pyr_tile.gds
-
-pyr_tile-views: $(FLOW_TILE_VIEWS)
-
-# the top's abstract and timing views, for the chip
-FLOW_TOP_FINAL := $(FLOW_BUILD)/chancel_pyr/final
-FLOW_TOP_VIEWS := $(FLOW_TOP_FINAL)/chancel_pyr.lef $(foreach corner,ss tt ff,$(FLOW_TOP_FINAL)/chancel_pyr_$(corner).lib)
-
-$(FLOW_TOP_VIEWS) &: flow/chancel_pyr/views.tcl flow/lib/views.tcl $(FLOW_TOP_FINAL)/chancel_pyr.odb
-	@for corner in $(FLOW_CORNERS); do \
-	  echo "layout chancel_pyr views $$corner"; \
-	  $(flow_env) FLOW_CORNER=$$corner $(PNR) $(PNR_FLAGS) -exit flow/chancel_pyr/views.tcl \
-	    > $(FLOW_BUILD)/chancel_pyr/logs/views_$$corner.log 2>&1 || \
-	    { tail -n 40 $(FLOW_BUILD)/chancel_pyr/logs/views_$$corner.log; exit 1; }; \
-	done
-
-chancel_pyr-views: $(FLOW_TOP_VIEWS)
 
 # each level's constraints of both modes beside its views
 FLOW_MODES := func shift
 define flow_sdc
 $(FLOW_BUILD)/$1/final/$1.$2.sdc: constraints/$1.$2.sdc $(FLOW_BUILD)/$1/final/$1.odb
-	cp constraints/$1.$2.sdc $$@
+	@cmp -s constraints/$1.$2.sdc $$@ || cp constraints/$1.$2.sdc $$@
 endef
 $(foreach level,$(FLOW_LEVELS),$(foreach mode,$(FLOW_MODES),$(eval $(call flow_sdc,$(level),$(mode)))))
 
 # what the chip takes of each level: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC
-handoff: layout $(FLOW_TILE_VIEWS) $(FLOW_TOP_VIEWS) \
+handoff: layout $(FLOW_VIEWS_pyr_tile) $(FLOW_VIEWS_chancel_pyr) \
   $(foreach level,$(FLOW_LEVELS),$(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/$(level)/final/$(level).$(mode).sdc))
 
 .PHONY: $(foreach level,$(FLOW_LEVELS),$(addprefix $(level)-,$(FLOW_STAGES) finish gds check)) \
-        pyr_tile-views chancel_pyr-views handoff layout layout-images layout-check check-floorplan-test
+        $(addsuffix -views,$(FLOW_LEVELS)) handoff layout layout-images layout-check check-floorplan-test
 
 layout: $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/final/$(level).gds)
 

@@ -1,4 +1,5 @@
-source [file join [file dirname [file normalize [info script]]] setup.tcl]
+set level $::env(FLOW_LEVEL)
+source [file join [file dirname [file normalize [info script]]] .. $level setup.tcl]
 
 set ::clock_tree_built 1
 open_stage clock $clock_corners

@@ -1,4 +1,5 @@
-source [file join [file dirname [file normalize [info script]]] setup.tcl]
+set level $::env(FLOW_LEVEL)
+source [file join [file dirname [file normalize [info script]]] .. $level setup.tcl]
 
 open_stage gplace
 

@@ -1,7 +1,9 @@
-source [file join [file dirname [file normalize [info script]]] setup.tcl]
+set level $::env(FLOW_LEVEL)
+source [file join [file dirname [file normalize [info script]]] .. $level setup.tcl]
 
-# one corner a session, with the SDC's driving cell left out, since the model would count it
-# into every arc
+# One corner (FLOW_CORNER) a session: with several loaded, the fast view would take the slow
+# corner's clock-to-output and hide hold misses in the level above. The SDC's driving cells are
+# left out, since the model would count them into every arc.
 set ::timing_view 1
 set ::clock_tree_built 1
 set final_dir [file join $build_dir final]
@@ -17,13 +19,13 @@ if {$view_stage eq "final"} {
   file mkdir $view_dir
 }
 set_thread_count $threads
-read_kit
+read_kit $macro_lefs $macro_libs
 read_db $view_db
 read_constraints
 set_propagated_clock [all_clocks]
 
-# the top derates the model's arcs with its own constraints, so the model is written without
-# the tile's derates, which would count twice
+# the level above derates the model's arcs with its own constraints, so the model is written
+# without this level's derates, which would count twice
 foreach kind {-cell_delay -net_delay} {
   set_timing_derate -early $kind 1.0
   set_timing_derate -late $kind 1.0
