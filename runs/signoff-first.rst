@@ -54,6 +54,15 @@ A partial run of ``equiv`` and ``slack`` on the new layout passed, and the secon
 
   ``SIGNOFF PASS chancel_pyr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record``
 
+Reproduction
+------------
+
+After these runs the layout flow was rearranged (082b3dd): stages rerun by the content of their
+inputs, and the stages that both levels ran from identical scripts lie once in ``flow/stages``. A
+rebuild of both levels by ``make handoff`` in an empty build folder gave the same DEF, netlist,
+SPEF, LEF and Liberty files byte for byte, and GDS files that differ only in their date records, so
+the sign-off runs above stand for the flow as committed.
+
 Figures
 -------
 
