@@ -110,7 +110,7 @@ $(BUILD)/pyr_tile/eq/$(EQ_PLACE_STAGE)/inputs.sha: $(BUILD)/pyr_tile/eq/$(EQ_PLA
 	$(call content_stamp,$(TILE_RTL) $(BUILD)/pyr_tile/eq/$(EQ_PLACE_STAGE).v $(EQUIV_TOOL_FILES),$(EQUIV_VERSION) $(SLOW_LIBS))
 
 $(BUILD)/pyr_tile/eq/$(EQ_PLACE_STAGE)/passed: $(BUILD)/pyr_tile/eq/$(EQ_PLACE_STAGE)/inputs.sha
-	@echo "equivalence of the placed tile with its RTL"
+	@echo "equivalence of the tile after its $(EQ_PLACE_STAGE) stage with its RTL"
 	@rm -f $@
 	@$(call equiv_check,pyr_tile,$(BUILD)/pyr_tile/eq/$(EQ_PLACE_STAGE)/run,$(BUILD)/pyr_tile/synth/files.txt,$(BUILD)/pyr_tile/eq/$(EQ_PLACE_STAGE).v,$(BUILD)/pyr_tile/synth/hints)
 	@touch $@
