@@ -3,9 +3,11 @@ First whole sign-off
 
 Both levels were rebuilt from a clean build folder by ``make handoff`` on 8 threads, from RTL
 750e806, and each was taken through a whole run of the sign-off command, the tile first. The
-project's own checks and the flat timing of the hierarchy ran on the same layouts. The console
-output of the last whole run of each level is kept beside this record as
-``signoff-pyr_tile.txt`` and ``signoff-chancel_pyr.txt``.
+project's own checks and the flat timing of the hierarchy ran on the same layouts. Both levels were
+then run once more with the release bars (``--release``), on the same layouts at commit 7f8eaba, and
+passed with every recorded figure within its bound (``SIGNOFF PASS pyr_tile: 27 passed``,
+``SIGNOFF PASS chancel_pyr: 30 passed``). The console output of these last runs is kept beside this
+record as ``signoff-pyr_tile.txt`` and ``signoff-chancel_pyr.txt``.
 
 Tile
 ----
