@@ -76,3 +76,9 @@ load_ff = 4.0
 figure = "lane_frame_cycles"
 value = "bench_frame_cycles * bench_lanes"
 max = 4200
+
+# outline fixed at RTL freeze: the L's bounding square from tiles at 58% starting utilization and
+# channels of at most 12 um, notch included; the camera subsystem fixes the die
+[[goal]]
+figure = "die_area_um2"
+max = 209450

@@ -27,3 +27,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline fixed at RTL freeze: the tile's core at 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6464
