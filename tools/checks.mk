@@ -12,10 +12,15 @@ CHECKS_BUILD ?= build
 
 # netlists and layouts of each level, the latest that exists unless given
 checks_latest = $(firstword $(wildcard $(addprefix $(CHECKS_BUILD)/$1/,$2)) $(CHECKS_BUILD)/$1/$3)
-TILE_NETLIST ?= $(CHECKS_BUILD)/pyr_tile/synth/pyr_tile.v
-TOP_NETLIST ?= $(CHECKS_BUILD)/chancel_pyr/synth/chancel_pyr.v
 TILE_LAYOUT ?= $(call checks_latest,pyr_tile,final/pyr_tile.def route.def place.def,synth/pyr_tile.v)
 TOP_LAYOUT ?= $(call checks_latest,chancel_pyr,final/chancel_pyr.def route.def place.def,synth/chancel_pyr.v)
+
+# netlists written from the latest layout database, for the reset and scan simulations and flat timing
+checks_db = $(firstword $(wildcard $(addprefix $(CHECKS_BUILD)/$1/,final/$1.odb route.odb clock.odb place.odb)))
+TILE_DB ?= $(call checks_db,pyr_tile)
+TOP_DB ?= $(call checks_db,chancel_pyr)
+TILE_SCAN_NETLIST ?= $(CHECKS_DIR)/netlists/pyr_tile.v
+TOP_SCAN_NETLIST ?= $(CHECKS_DIR)/netlists/chancel_pyr.v
 
 CHECKS_RTL := rtl/pyr_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) \
   $(sort $(wildcard rtl/top/*.sv))
@@ -42,8 +47,8 @@ define reset_x_run
 	test $$status -eq 0 && echo "$$line" | grep -q '^RESET-X PASS'
 endef
 
-RESET_X_RUNS := rtl-x $(addprefix rtl-random-,$(RESET_X_SEEDS)) netlist-x \
-  $(addprefix netlist-random-,$(RESET_X_SEEDS))
+RESET_X_RUNS := rtl-x $(addprefix rtl-random-,$(RESET_X_SEEDS)) routed-x \
+  $(addprefix routed-random-,$(RESET_X_SEEDS))
 
 .PHONY: $(addprefix reset-x-,$(RESET_X_RUNS))
 
@@ -53,11 +58,11 @@ reset-x-rtl-x:
 $(addprefix reset-x-rtl-random-,$(RESET_X_SEEDS)): reset-x-rtl-random-%:
 	$(call reset_x_run,rtl-random-$*,--seed $* --two-state=random:$* --two-state-module chancel_pyr,$(CHECKS_RTL) $(sort $(wildcard tb/models/*.sv)))
 
-reset-x-netlist-x: $(CHECKS_CELLS)
-	$(call reset_x_run,netlist-x,--seed 1 -nospecify,$(TOP_NETLIST) $(TILE_NETLIST) $(CHECKS_CELLS) $(CHECKS_BANK_MODEL))
+reset-x-routed-x: $(CHECKS_CELLS) $(TOP_SCAN_NETLIST) $(TILE_SCAN_NETLIST)
+	$(call reset_x_run,routed-x,--seed 1 -nospecify,$(TOP_SCAN_NETLIST) $(TILE_SCAN_NETLIST) $(CHECKS_CELLS) $(CHECKS_BANK_MODEL))
 
-$(addprefix reset-x-netlist-random-,$(RESET_X_SEEDS)): reset-x-netlist-random-%: $(CHECKS_CELLS)
-	$(call reset_x_run,netlist-random-$*,--seed $* -initreg random:$* -nospecify,$(TOP_NETLIST) $(TILE_NETLIST) $(CHECKS_CELLS) $(CHECKS_BANK_MODEL))
+$(addprefix reset-x-routed-random-,$(RESET_X_SEEDS)): reset-x-routed-random-%: $(CHECKS_CELLS) $(TOP_SCAN_NETLIST) $(TILE_SCAN_NETLIST)
+	$(call reset_x_run,routed-random-$*,--seed $* -initreg random:$* -nospecify,$(TOP_SCAN_NETLIST) $(TILE_SCAN_NETLIST) $(CHECKS_CELLS) $(CHECKS_BANK_MODEL))
 
 checks-reset-x:
 	@failed=0; for run in $(RESET_X_RUNS); do \
@@ -89,12 +94,7 @@ checks-slvt-bad:
 	  echo "BAD-INPUT FAIL the SLVT share passed a netlist of 40% SLVT cells"; exit 1; \
 	else echo "BAD-INPUT PASS the SLVT share failed a netlist of 40% SLVT cells"; fi
 
-# scan shift simulation on netlists written from the layout databases
-checks_db = $(firstword $(wildcard $(addprefix $(CHECKS_BUILD)/$1/,final/$1.odb route.odb clock.odb place.odb)))
-TILE_DB ?= $(call checks_db,pyr_tile)
-TOP_DB ?= $(call checks_db,chancel_pyr)
-TILE_SCAN_NETLIST ?= $(CHECKS_DIR)/netlists/pyr_tile.v
-TOP_SCAN_NETLIST ?= $(CHECKS_DIR)/netlists/chancel_pyr.v
+# scan shift simulation
 KIT_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
