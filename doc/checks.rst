@@ -77,10 +77,11 @@ not have reached the outputs. The check runs eight times:
    * - ``rtl-random-1`` to ``-3``
      - the same
      - ``chancel_pyr`` run in two states from random values, seeds 1 to 3
-   * - ``netlist-x``
-     - synthesized top and tile netlists, the kit's cell models and the bank model
+   * - ``routed-x``
+     - top and tile netlists written from the routed databases (chain order, hold buffers and
+       repeaters included), the kit's cell models and the bank model
      - every flop unknown
-   * - ``netlist-random-1`` to ``-3``
+   * - ``routed-random-1`` to ``-3``
      - the same
      - the cells' sequential tables from random values, seeds 1 to 3
 
@@ -92,7 +93,7 @@ What the check cannot see: no super-block completes within the harness, so ``out
 and the rule on ``out_data`` is never exercised. The runs are zero-delay, so glitches on the
 outputs during the asynchronous assertion, reset recovery and synchronizer behaviour are not
 modelled. Only the stimulus above is applied, so an unknown that only a full super-block reaches is
-not found. The netlist runs use the synthesized netlists, not the placed ones.
+not found.
 
 SLVT share
 ----------
@@ -235,12 +236,10 @@ Make variables
 
    * - variable
      - default
-   * - ``TILE_NETLIST``, ``TOP_NETLIST``
-     - the synthesized netlists, for the reset simulation
    * - ``TILE_DB``, ``TOP_DB``
      - the latest of ``final``, ``route``, ``cts`` and ``place`` of each level's database
    * - ``TILE_SCAN_NETLIST``, ``TOP_SCAN_NETLIST``
-     - netlists written from those databases, for the scan shift and flat timing
+     - netlists written from those databases, for the reset and scan simulations and flat timing
    * - ``TILE_SPEF``, ``TOP_SPEF``
      - ``final.spef`` of each level where it exists
    * - ``TILE_LAYOUT``, ``TOP_LAYOUT``
