@@ -221,6 +221,20 @@ checks-timing: $(TIMING_TOP_NETLIST) $(TIMING_TILE_NETLIST) $(TIMING_TOP_SPEF) $
 	  CHECKS_TILE_SPEF=$(TIMING_TILE_SPEF) CHECKS_SDC=$(TIMING_SDC) \
 	  CHECKS_PARASITICS="$(TIMING_PARASITICS)" CHECKS_CLOCKS=$(TIMING_CLOCKS))
 
+# one slow-corner path of the flat hierarchy, for comparing parasitics:
+# make -f tools/checks.mk checks-path THROUGH=PIN [TOP_SPEF=FILE TILE_SPEF=FILE]
+THROUGH ?= g_group[1].u_group.g_bank[1].u_bank.u_ram/wd_in[116]
+
+.PHONY: checks-path
+checks-path: $(TIMING_TOP_NETLIST) $(TIMING_TILE_NETLIST) $(TIMING_TOP_SPEF) $(TIMING_TILE_SPEF)
+	@mkdir -p $(CHECKS_DIR)/timing
+	@CHECKS_LIBS_SS="$(call checks_libs,SS)" CHECKS_TOP_NETLIST=$(TIMING_TOP_NETLIST) \
+	  CHECKS_TILE_NETLIST=$(TIMING_TILE_NETLIST) CHECKS_TOP_SPEF=$(TIMING_TOP_SPEF) \
+	  CHECKS_TILE_SPEF=$(TIMING_TILE_SPEF) CHECKS_SDC=$(TIMING_SDC) CHECKS_THROUGH='$(THROUGH)' \
+	  $(TIMING_PROGRAM) $(TIMING_FLAGS) -exit scripts/checks/report_path.tcl > $(CHECKS_DIR)/timing/path.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/timing/path.log; exit 1; }
+	@sed -n '/^Startpoint/,/slack/p' $(CHECKS_DIR)/timing/path.log
+
 # A small hierarchy of two tiles must pass, and fail with a slow clock branch
 # into one tile or a slow broadcast path.
 TINY_TIMING = CHECKS_TOP_MODULE=$1 CHECKS_TILE_MODULE=tiny_tile CHECKS_TILE_STALL=stall_q \
