@@ -181,11 +181,42 @@ ci:
 	test $$failed -eq 0
 
 # every level from a clean checkout through sign-off, with the project's own checks, outside CI
-signoff: synth eq-synth
-	$(MAKE) handoff
+# Each step runs even when an earlier one failed, so that one run lists every miss; the times and
+# verdicts go to build/signoff-steps.txt.
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := synth eq-synth handoff eq-place-eco model sim4 checks checks-bad \
+  signoff-whole-pyr_tile signoff-whole-chancel_pyr
+SIGNOFF_CHECKS_DIR := $(abspath $(BUILD))/checks
+SIGNOFF_BENCH_DIR := $(abspath $(BUILD))/bench
+
+.PHONY: eq-place-eco sim4 checks checks-bad $(addprefix signoff-whole-,$(LEVELS))
+
+eq-place-eco:
 	$(MAKE) eq-place EQ_PLACE_STAGE=eco
-	$(MAKE) model
-	$(MAKE) -f tools/sim.mk sim4
-	$(MAKE) -f tools/checks.mk checks
-	$(SIGNOFF) run signoff/pyr_tile.toml
-	$(SIGNOFF) run signoff/chancel_pyr.toml
+
+sim4:
+	$(MAKE) -f tools/sim.mk sim4 BENCH_DIR=$(SIGNOFF_BENCH_DIR)
+
+checks checks-bad:
+	$(MAKE) -f tools/checks.mk $@ CHECKS_DIR=$(SIGNOFF_CHECKS_DIR) CHECKS_BUILD=$(BUILD)
+
+$(addprefix signoff-whole-,$(LEVELS)): signoff-whole-%:
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS)
+
+signoff:
+	@mkdir -p $(BUILD)/signoff-steps
+	@steps=$(BUILD)/signoff-steps.txt; \
+	printf '%-26s %8s  %s\n' step seconds result > $$steps; \
+	passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; start=$$(date +%s); \
+	  { $(MAKE) --no-print-directory $$step 2>&1; echo $$? > $(BUILD)/signoff-steps/$$step.status; } \
+	    | tee $(BUILD)/signoff-steps/$$step.log; \
+	  if [ "$$(cat $(BUILD)/signoff-steps/$$step.status)" = 0 ]; then result=passed; passed=$$((passed + 1)); \
+	  else result=failed; failed=$$((failed + 1)); fi; \
+	  verdict=$$(grep -h '^SIGNOFF [A-Z]*' $(BUILD)/signoff-steps/$$step.log | tail -1); \
+	  printf '%-26s %8d  %s\n' $$step $$(( $$(date +%s) - start )) "$$result$${verdict:+, $$verdict}" >> $$steps; \
+	done; \
+	cat $$steps; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
