@@ -78,7 +78,8 @@ Sign-off figures of the last whole run of each level. Slack is the worst over bo
      - ``chancel_pyr``, 5daa153
    * - setup slack, SS
      - +50.2 ps
-     - +18.1 ps, queue flag to a data pin of ``g_group[1]`` bank 1
+     - +18.1 ps, queue flag to a data pin of ``g_group[1]`` bank 1 (an estimate, bank's typical
+       view)
    * - hold slack, FF
      - +12.7 ps
      - +8.2 ps, return queue to tile-side register of ``g_group[2]`` port 1
@@ -87,10 +88,10 @@ Sign-off figures of the last whole run of each level. Slack is the worst over bo
      - 40.6 ps, 20.1 ps
    * - static drop
      - 0.16% (1.1 mV)
-     - 1.15% (8.1 mV)
+     - 1.15% (8.1 mV), an estimate with each bank at 5 mW
    * - power on the ``workload`` run
      - 5.2 mW
-     - 221.2 mW, the tiles at their own run's 5.2 mW
+     - 221.2 mW, the tiles at their own run's 5.2 mW, an estimate with each bank at 5 mW
    * - cells after synthesis, placed cells
      - 20,111, 25,282
      - 48,843 (the top's own), 99,555
@@ -103,6 +104,12 @@ Sign-off figures of the last whole run of each level. Slack is the worst over bo
    * - router violations
      - 0
      - 0
+
+Figures marked as estimates rest on the bank's models. The bank has only a typical timing view, which
+sign-off and flat timing take at every corner with a 10% derate, so the top's setup slack into a bank
+(+18.1 ps) is an estimate. Each bank is counted at 5 mW in the top's power (221.2 mW) and in the
+drop analysis (1.15%), both estimates too. The drc check sees each bank as a black box with its LEF
+pins alone. The tile's figures and the top's hold slack rest on no bank model.
 
 Flat timing
 -----------
@@ -123,7 +130,7 @@ read once for each corner (ec3edeb), the run on the final top layout (5daa153) p
      - hold
      - core clock at the flops and banks
    * - SS
-     - +7.1 ps, queue flag to ``g_group[1]`` bank 1
+     - +7.1 ps, queue flag to ``g_group[1]`` bank 1 (an estimate, bank's typical view)
      - +28.6 ps
      - 440.0 to 506.2 ps, spread 66.2 ps
    * - FF
@@ -152,7 +159,8 @@ corners. The worst of each group over the twelve tiles:
      - +448.7 ps (``g_tile[8]``), +76.1 ps (``g_tile[2]``)
 
 Flat timing and sign-off find the same worst paths at the top: setup into bank 1 of group 1 at SS
-(+7.1 ps flat, +18.1 ps in sign-off with the tile's timing views) and hold into the tile-side register
+(+7.1 ps flat, +18.1 ps in sign-off with the tile's timing views; the difference is the parasitics,
+see the record of flat timing against sign-off) and hold into the tile-side register
 of group 2, port 1, at FF (+7.9 ps flat, +8.2 ps in sign-off).
 
 Own checks
