@@ -311,27 +311,86 @@ Floorplan
 ---------
 
 The tile's core is its standard-cell area with every flop counted as a scan flop, divided by the
-starting utilization of 58%. The first placed tile measured 3,462.6 um2 of cells on a core of
-60.966 x 98.010 um (die 62.046 x 99.090 um). Its shape makes each leg of the top square, since three
-tile widths and two 12 um channels equal two tile heights and one channel. The tile's ports lie on
+starting utilization of 58%. Its shape makes each leg of the top square, since three tile widths and
+two channels equal two tile heights and one channel, with no channel wider than 12 um. The floorplan
+solves these two rules for the tile's width, rounds the core to the site grid (0.054 um) and the row
+grid (0.270 um), and widens it a site at a time until its rows hold the area. The tile's ports lie on
 its south and west edges, within 75% of each edge from the south-west corner, so one view serves
 both legs: the north-west leg faces the corner with its south edge and the south-east leg with its
 west edge. Signals route on M2 to M5, and the tile's grid has rails on M1 and M2 and straps on M5,
 which are its supply pins.
 
-The top is a square of 436.5 um with the north-east quadrant, from (224.3, 224.1), left to the
-motion-estimation engine. Each leg holds six tiles in two rows of three, 210.1 x 210.1 um, with
-channels of 11.988 um across and 11.880 um along the rows (12 um rounded down to the site and row
-grid). Group 0 is the row of the north-west leg next to the corner and group 2 the south row of the
-south-east leg, with slot 0 of each row nearest the bank quarter. The sixteen banks stand in the
-south-west quadrant in two rows of four pairs, a block of 181.7 x 168.2 um: the north row for groups
-0 and 1 and the south row for groups 3 and 2, from west to east. In each pair the west bank is
-mirrored, so both face the 11.954 um channel between them, which holds that pair's bank-side queues
-and arbiters. The stall decision register is placed at the centre of the bank block, and the
+Each channel is the longest step of the site or row grid, up to 12 um, that puts the next tile's pins
+on their routing tracks (0.048 um on M4 and M5). Between the tiles of a row that is 11.934 um on the
+site grid, a tile step of 75.600 um. Between the rows it is 10.800 um on the row grid, since 11.880
+um put the second row's pins half an M4 track off, where the router could not reach them
+(``runs/route-top.rst``, run 5). The legs stand in from
+the core's west and south edges by the same rule (11.664 and 10.800 um), so the tiles' pins that
+face those edges have a channel of their own, and the die is square on the wider side of the core,
+2.160 um beyond it. The two channels lie on different grids, so a leg is 1.026 um wider than it is
+tall.
+
+The frozen figures are those of the signed-off layouts of commit 5daa153, measured from their DEFs
+(``runs/layout-5daa153.txt``). The tile's cell area is the figure that its floorplan stage printed,
+and the project's utilization check reads 58.0% on it (``runs/signoff-first.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+     - frozen layout
+   * - tile cells, flops as scan flops
+     -
+     - 3,644.0 um2
+   * - tile core
+     - cells / 0.58 = 6,282.8 um2, legs square
+     - 62.586 x 100.440 um (1,159 sites by 372 rows), 6,286.1 um2, 58.0% used
+   * - tile die
+     - core and 0.540 um on each side
+     - 63.666 x 101.520 um, 6,463.37 um2
+   * - channel between the tiles of a row
+     - at most 12 um, pins on the M5 tracks
+     - 11.934 um
+   * - channel between the rows of a leg
+     - at most 12 um, pins on the M4 tracks
+     - 10.800 um
+   * - leg
+     - three tiles and two channels by two tiles and one channel
+     - 214.866 x 213.840 um
+   * - legs in from the core's west and south edges
+     - at most 12 um, pins on the tracks
+     - 11.664 um and 10.800 um
+   * - top core, the rows of the L
+     - two legs and a channel each way
+     - (2.160, 2.160) to (455.490, 451.440)
+   * - top die
+     - the core's wider side and 2.160 um on each side
+     - 457.650 um square, 209,443.5 um2
+   * - notch
+     - north-east of the legs' inner edges
+     - (240.624, 237.600) to (457.650, 457.650), 217.026 x 220.050 um
+   * - bank block
+     - two rows of four pairs, in from the core as the legs are
+     - (13.824, 12.960) to (196.108, 181.200), 182.284 x 168.240 um
+   * - channel inside a bank pair
+     - at most 12 um on the site grid
+     - 11.954 um
+
+The north-west leg stands from (13.824, 237.600) to (228.690, 451.440) and the south-east leg from
+(240.624, 12.960) to (455.490, 226.800), and the notch north-east of them is left to the
+motion-estimation engine. Each leg holds six tiles in two rows of three. Group 0 is the row of the
+north-west leg next to the corner and group 2 the south row of the south-east leg, with slot 0 of
+each row nearest the bank quarter. The sixteen banks (16.720 x 84.000 um each) stand in the
+south-west quadrant in two rows of four pairs, the north row for groups 0 and 1 and the south row for
+groups 3 and 2, from west to east. In each pair the west bank is mirrored, so both face the channel
+between them, which holds that pair's bank-side queues and arbiters. Pairs stand 0.236 um apart and
+the rows 0.240 um. The stall decision register is placed at the centre of the bank block, and the
 sequencer, the broadcast root and the clock entry at the inner corner of the L. The input pins lie
 on the south edge between the banks and the south-east leg, the output pins on the west edge
 between the banks and the north-west leg, and the ring pins on the notch's edges. The notch is
-closed to cells and to M1 to M7; the top's M8 and M9 power straps cross it.
+closed to cells and to M1 to M7, and the top's M8 and M9 power straps cross it. The integration
+reference (Chancel-PYR integration) gives the pins and corners that the chip sees.
 
 Clocking
 --------
@@ -354,8 +413,10 @@ Power
 -----
 
 The 3% static drop of each rail is shared, 1% inside a tile and 2% in the top's grid, since the
-drops add. Each bank is taken at 5 mW. The tile's grid ends on M5, and the top joins the tiles and
-banks through M6 and M7 from its M8 and M9 mesh, which is fed from the bumps.
+drops add. The sign-off configuration adds 5 mW to each bank's power beyond the 3.1 mW of its
+Liberty view. The tile's grid ends on M5, and the top joins the tiles and banks through M6 and M7
+from its M8 and M9 mesh, whose M9 straps are the block's supply pins. Sign-off holds every M9 strap
+at the supply, so the chip's bumps add a drop of their own (Chancel-PYR integration, Power).
 
 Size
 ----
