@@ -11,6 +11,7 @@ set bank_module [env_value CHECKS_BANK_MODULE fakeram_256x128]
 set skew_limit [env_value CHECKS_SKEW_LIMIT 100]
 set parasitics_kind [env_value CHECKS_PARASITICS extracted]
 set clock_mode [env_value CHECKS_CLOCKS propagated]
+set mode [env_value CHECKS_MODE func]
 set failures {}
 
 proc fail {what} {
@@ -95,6 +96,7 @@ if {$clock_mode eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 puts "flat-timing: clocks $clock_mode"
+puts "flat-timing: mode $mode, constraints $::env(CHECKS_SDC)"
 
 # worst setup and hold overall
 set summary {}
@@ -113,67 +115,189 @@ foreach corner {ss ff} {
   }
 }
 
-# stall and broadcast paths into every tile
-set stall_decision [get_cells [env_value CHECKS_STALL_DECISION u_stall.stall*]]
-set broadcast_root [get_cells [env_value CHECKS_BROADCAST_ROOT u_broadcast.*]]
-set tile_stall [env_value CHECKS_TILE_STALL stall_q*]
-set tile_gate_enable [env_value CHECKS_TILE_GATE_ENABLE */ENA]
-if {[llength $stall_decision] == 0 || [llength $broadcast_root] == 0} {
-  fail "no stall decision or broadcast root registers found"
+# worst path of a group in every instance, with the worst over the instances kept
+# for the record
+proc group_slack {tile corner group delay path_args} {
+  global group_worst
+  set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint {*}$path_args]
+  set slack ""
+  set where ""
+  foreach path $paths {
+    set value [get_property $path slack]
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+      set where "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+    }
+  }
+  set key "$group $corner $delay"
+  if {$slack ne "" && (![dict exists $group_worst $key] || $slack < [lindex [dict get $group_worst $key] 0])} {
+    dict set group_worst $key [list $slack $tile $where]
+  }
+  return $slack
 }
 
-# the top's own copies of the stall register and its gates come first
-set top_copies [get_cells -quiet [env_value CHECKS_TOP_STALL *stall_copy*]]
-set top_gate_pins [get_pins -quiet $tile_gate_enable]
-
-puts [format "flat-timing: %-18s %-6s %17s %17s %17s" tile corner \
-  "stall in (s/h)" "stall gates (s/h)" "broadcast (s/h)"]
-foreach tile [concat top $tiles] {
-  if {$tile eq "top"} {
-    set stall_register $top_copies
-    set gate_pins $top_gate_pins
-    set groups {stall_in stall_gates}
-  } else {
-    set prefix [escape $tile]
-    set stall_register [get_cells -quiet $prefix/$tile_stall]
-    set gate_pins [get_pins -quiet $prefix/$tile_gate_enable]
-    set broadcast_pins [get_pins -quiet $prefix/bc_*]
-    set groups {stall_in stall_gates broadcast}
-    if {[llength $broadcast_pins] == 0} {
-      fail "$tile: broadcast pins not found"
+proc group_row {tile corner groups path_table} {
+  set row {}
+  foreach group $groups {
+    if {![dict exists $path_table $group]} {
       continue
     }
+    set pair {}
+    foreach delay {max min} {
+      set slack [group_slack $tile $corner $group $delay [dict get $path_table $group]]
+      lappend pair [show $slack]
+      if {$slack eq ""} {
+        fail "$tile $corner $group $delay: no path"
+      } elseif {$slack < 0} {
+        fail "$tile $corner $group $delay: slack [show $slack] ps"
+      }
+    }
+    lappend row $group [join $pair /]
   }
-  if {[llength $stall_register] == 0 || [llength $gate_pins] == 0} {
-    fail "$tile: stall register or gate enables not found"
-    continue
+  puts "flat-timing: row $tile $corner $row"
+}
+
+proc tile_number {tile} {
+  if {![regexp {\[([0-9]+)\]} $tile -> number]} {
+    return ""
   }
-  foreach corner {ss ff} {
-    set row {}
-    foreach group {stall_in stall_gates broadcast} {
-      if {$group ni $groups} {
-        lappend row -
+  return $number
+}
+
+set group_worst {}
+
+if {$mode eq "func"} {
+  # stall and broadcast paths into every tile
+  set stall_decision [get_cells [env_value CHECKS_STALL_DECISION u_stall.stall*]]
+  set broadcast_root [get_cells [env_value CHECKS_BROADCAST_ROOT u_broadcast.*]]
+  set tile_stall [env_value CHECKS_TILE_STALL stall_q*]
+  set tile_gate_enable [env_value CHECKS_TILE_GATE_ENABLE */ENA]
+  if {[llength $stall_decision] == 0 || [llength $broadcast_root] == 0} {
+    fail "no stall decision or broadcast root registers found"
+  }
+
+  # The top's copy of the stall register facing a tile sits in the tile's crossbar group,
+  # and enables the group's frozen gate and the gates of the tile's port. %g is the group
+  # and %s the slot, tile t being slot t mod 3 of group t div 3.
+  set group_tiles [env_value CHECKS_GROUP_TILES 3]
+  set facing_copy [env_value CHECKS_FACING_COPY {g_group\[%g\].u_group.u_stall_gate.stall_copy*}]
+  set facing_gates [env_value CHECKS_FACING_GATES \
+    {g_group\[%g\].u_group.u_stall_gate.* g_group\[%g\].u_group.g_port\[%s\].u_port.*}]
+
+  set top_copies [get_cells -quiet [env_value CHECKS_TOP_STALL *stall_copy*]]
+  set top_gate_pins [get_pins -quiet $tile_gate_enable]
+
+  set groups {stall_in copy_gates tile_gates broadcast}
+  foreach tile [concat top $tiles] {
+    if {$tile eq "top"} {
+      if {[llength $top_copies] == 0 || [llength $top_gate_pins] == 0} {
+        fail "top: stall copies or gate enables not found"
         continue
       }
-      switch $group {
-        stall_in {set path_args [list -from $stall_decision -to $stall_register]}
-        stall_gates {set path_args [list -from $stall_register -to $gate_pins]}
-        broadcast {set path_args [list -from $broadcast_root -through $broadcast_pins]}
-      }
-      set pair {}
-      foreach delay {max min} {
-        set slack [worst $corner $delay {*}$path_args]
-        lappend pair [show $slack]
-        if {$slack eq ""} {
-          fail "$tile $corner $group $delay: no path"
-        } elseif {$slack < 0} {
-          fail "$tile $corner $group $delay: slack [show $slack] ps"
+      set path_table [dict create \
+        stall_in [list -from $stall_decision -to $top_copies] \
+        copy_gates [list -from $top_copies -to $top_gate_pins]]
+    } else {
+      set prefix [escape $tile]
+      set number [tile_number $tile]
+      set names [list %g [expr {$number / $group_tiles}] %s [expr {$number % $group_tiles}]]
+      set stall_register [get_cells -quiet $prefix/$tile_stall]
+      set gate_pins [get_pins -quiet $prefix/$tile_gate_enable]
+      set broadcast_pins [get_pins -quiet $prefix/bc_*]
+      set copy [get_cells -quiet [string map $names $facing_copy]]
+      set copy_gate_pins {}
+      foreach pattern [string map $names $facing_gates] {
+        foreach cell [get_cells -quiet $pattern] {
+          set copy_gate_pins [concat $copy_gate_pins [get_pins -quiet -of_objects $cell -filter "name == ENA"]]
         }
       }
-      lappend row [join $pair /]
+      if {$number eq "" || [llength $stall_register] == 0 || [llength $gate_pins] == 0 ||
+          [llength $broadcast_pins] == 0 || [llength $copy] == 0 || [llength $copy_gate_pins] == 0} {
+        fail "$tile: stall register, gate enables, broadcast pins or facing stall copy not found"
+        continue
+      }
+      set path_table [dict create \
+        stall_in [list -from $stall_decision -to $stall_register] \
+        copy_gates [list -from $copy -to $copy_gate_pins] \
+        tile_gates [list -from $stall_register -to $gate_pins] \
+        broadcast [list -from $broadcast_root -through $broadcast_pins]]
     }
-    puts [format "flat-timing: %-18s %-6s %17s %17s %17s" $tile $corner {*}$row]
+    foreach corner {ss ff} {
+      group_row $tile $corner $groups $path_table
+    }
   }
+} else {
+  # chain crossings at every tile's edge, with the test controls held as the SDC holds them
+  set scan_inputs [env_value CHECKS_TILE_SCAN_IN scan_in*]
+  set scan_outputs [env_value CHECKS_TILE_SCAN_OUT scan_out*]
+  set controls [env_value CHECKS_TEST_CONTROLS {scan_en test_mode}]
+  set control_ports {}
+  foreach control $controls {
+    set port [get_ports -quiet $control]
+    if {[llength $port] == 0} {
+      fail "no port $control"
+    }
+    lappend control_ports $port
+  }
+  set path_tables {}
+  foreach tile $tiles {
+    set prefix [escape $tile]
+    set in_pins [get_pins -quiet $prefix/$scan_inputs]
+    set out_pins [get_pins -quiet $prefix/$scan_outputs]
+    if {[llength $in_pins] == 0 || [llength $out_pins] == 0} {
+      fail "$tile: scan pins not found"
+      continue
+    }
+    set path_table [dict create scan_in [list -through $in_pins] scan_out [list -through $out_pins]]
+    # A control reaches the tile's registers through any input pin: test_mode has no load in
+    # the tile and gets there through the top's reset bypass, on the tile's reset pin.
+    set input_pins [get_pins -quiet $prefix/* -filter "direction == input"]
+    foreach control $controls port $control_ports {
+      dict set path_table $control [list -from $port -through $input_pins]
+    }
+    dict set path_tables $tile $path_table
+  }
+
+  foreach tile $tiles {
+    if {![dict exists $path_tables $tile]} {
+      continue
+    }
+    foreach corner {ss ff} {
+      group_row $tile $corner {scan_in scan_out} [dict get $path_tables $tile]
+    }
+  }
+
+  # The tile's own shift constraints hold the same controls at 1 on its pins. The top's
+  # constants must arrive there, so that no path is left through those pins.
+  foreach tile $tiles {
+    foreach control $controls {
+      set pin [get_pins -quiet [escape $tile]/$control]
+      if {[llength $pin] > 0 && [llength [find_timing_paths -through $pin -path_delay min_max]] > 0} {
+        fail "$tile: $control is not held at its constant inside the tile"
+      }
+    }
+  }
+
+  # A constant has no path, so the controls are freed for their own crossings, as the layout
+  # flow frees them for its repair. Their paths then carry the SDC's port budgets.
+  unset_case_analysis [concat {*}$control_ports]
+  puts "flat-timing: case analysis lifted on [join $controls {, }] for their crossings"
+  foreach tile $tiles {
+    if {![dict exists $path_tables $tile]} {
+      continue
+    }
+    foreach corner {ss ff} {
+      group_row $tile $corner $controls [dict get $path_tables $tile]
+    }
+  }
+}
+
+foreach key [lsort [dict keys $group_worst]] {
+  lassign [dict get $group_worst $key] slack tile where
+  lassign $key group corner delay
+  set check [expr {$delay eq "max" ? "setup" : "hold"}]
+  puts [format "flat-timing: group worst %s %s %s %.1f ps in %s, %s" $group $corner $check $slack $tile $where]
 }
 
 # core clock arrival at every flop and bank clock pin
@@ -233,7 +357,7 @@ if {$clock_mode ne "propagated"} {
 }
 
 set figures "[join $summary {, }], skew ss [dict get $skews ss] ff [dict get $skews ff] ps"
-set basis "parasitics $parasitics_kind, clocks $clock_mode"
+set basis "$mode mode, parasitics $parasitics_kind, clocks $clock_mode"
 if {[llength $failures] == 0} {
   puts "FLAT-TIMING PASS $figures; $basis"
 } else {
