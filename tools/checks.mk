@@ -181,6 +181,7 @@ checks_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,
 TIMING_TOP_NETLIST ?= $(TOP_SCAN_NETLIST)
 TIMING_TILE_NETLIST ?= $(TILE_SCAN_NETLIST)
 TIMING_SDC ?= constraints/chancel_pyr.func.sdc
+TIMING_SHIFT_SDC ?= constraints/chancel_pyr.shift.sdc
 
 # extracted parasitics once routed, else placement estimates written from the databases
 TOP_SPEF ?= $(wildcard $(CHECKS_BUILD)/chancel_pyr/final/chancel_pyr.spef)
@@ -209,31 +210,62 @@ define timing_run
 	@mkdir -p $(dir $1)
 	@CHECKS_LIBS_SS="$(call checks_libs,SS)" CHECKS_LIBS_FF="$(call checks_libs,FF)" $2 \
 	  $(TIMING_PROGRAM) $(TIMING_FLAGS) -exit scripts/checks/flat_timing.tcl > $1 2>&1; \
-	grep -h '^flat-timing: .*\(worst\|spread\|clocks\|parasitics\|instances\)' $1; \
+	grep -h '^flat-timing: .*\(worst\|spread\|clocks\|parasitics\|instances\|mode\)' $1 | grep -v '^flat-timing: row'; \
 	verdict=$$(grep -h '^FLAT-TIMING' $1 | tail -1); \
 	echo "$${verdict:-FLAT-TIMING FAIL no verdict, see $1}"; \
 	echo "$$verdict" | grep -q '^FLAT-TIMING PASS'
 endef
 
-checks-timing: $(TIMING_TOP_NETLIST) $(TIMING_TILE_NETLIST) $(TIMING_TOP_SPEF) $(TIMING_TILE_SPEF)
-	$(call timing_run,$(CHECKS_DIR)/timing/flat.log,CHECKS_TOP_NETLIST=$(TIMING_TOP_NETLIST) \
-	  CHECKS_TILE_NETLIST=$(TIMING_TILE_NETLIST) CHECKS_TOP_SPEF=$(TIMING_TOP_SPEF) \
-	  CHECKS_TILE_SPEF=$(TIMING_TILE_SPEF) CHECKS_SDC=$(TIMING_SDC) \
-	  CHECKS_PARASITICS="$(TIMING_PARASITICS)" CHECKS_CLOCKS=$(TIMING_CLOCKS))
+TIMING_INPUTS = CHECKS_TOP_NETLIST=$(TIMING_TOP_NETLIST) CHECKS_TILE_NETLIST=$(TIMING_TILE_NETLIST) \
+  CHECKS_TOP_SPEF=$(TIMING_TOP_SPEF) CHECKS_TILE_SPEF=$(TIMING_TILE_SPEF) \
+  CHECKS_PARASITICS="$(TIMING_PARASITICS)" CHECKS_CLOCKS=$(TIMING_CLOCKS)
+
+.PHONY: checks-timing-func checks-timing-shift
+checks-timing-func: $(TIMING_TOP_NETLIST) $(TIMING_TILE_NETLIST) $(TIMING_TOP_SPEF) $(TIMING_TILE_SPEF)
+	$(call timing_run,$(CHECKS_DIR)/timing/flat.log,$(TIMING_INPUTS) CHECKS_MODE=func CHECKS_SDC=$(TIMING_SDC))
+checks-timing-shift: $(TIMING_TOP_NETLIST) $(TIMING_TILE_NETLIST) $(TIMING_TOP_SPEF) $(TIMING_TILE_SPEF)
+	$(call timing_run,$(CHECKS_DIR)/timing/flat-shift.log,$(TIMING_INPUTS) CHECKS_MODE=shift CHECKS_SDC=$(TIMING_SHIFT_SDC))
+
+# both modes run, and either failing fails the check
+checks-timing:
+	@failed=0; for mode in func shift; do \
+	  $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-timing-$$mode || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
+
+# per-tile tables of both modes for the run record, from a fresh run of the check
+TIMING_TABLE ?= runs/flat-timing-tables.rst
+.PHONY: checks-timing-table
+checks-timing-table:
+	@test -n "$(LAYOUT_COMMIT)" || { echo "FAIL give LAYOUT_COMMIT, the commit of the layouts timed"; exit 1; }
+	-@$(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-timing
+	@checks=$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- scripts tools constraints tests || echo ' with changes'); \
+	$(PYTHON) scripts/checks/flat_table.py --func $(CHECKS_DIR)/timing/flat.log \
+	  --shift $(CHECKS_DIR)/timing/flat-shift.log --layouts $(LAYOUT_COMMIT) --checks "$$checks" -o $(TIMING_TABLE)
 
 # A small hierarchy of two tiles must pass, and fail with a slow clock branch
-# into one tile or a slow broadcast path.
+# into one tile or a slow broadcast path. A small scan hierarchy must pass in
+# shift mode, and fail with its chain link between the tiles through delay cells.
 TINY_TIMING = CHECKS_TOP_MODULE=$1 CHECKS_TILE_MODULE=tiny_tile CHECKS_TILE_STALL=stall_q \
+  CHECKS_FACING_COPY=u_input.stall_copy CHECKS_FACING_GATES=u_top_gate \
   CHECKS_TILE_NETLIST=tests/checks/flat/tiny_tile.v CHECKS_TOP_NETLIST=tests/checks/flat/$1.v \
   CHECKS_SDC=tests/checks/flat/tiny.sdc CHECKS_CLOCKS=propagated
+TINY_SHIFT_TIMING = CHECKS_MODE=shift CHECKS_TOP_MODULE=$1 CHECKS_TILE_MODULE=tiny_scan_tile \
+  CHECKS_TILE_NETLIST=tests/checks/flat/tiny_scan_tile.v CHECKS_TOP_NETLIST=$2 \
+  CHECKS_SDC=tests/checks/flat/tiny_shift.sdc CHECKS_CLOCKS=propagated
 
-.PHONY: timing-tiny timing-tiny-skew timing-tiny-slow
+.PHONY: timing-tiny timing-tiny-skew timing-tiny-slow timing-tiny-shift timing-tiny-shift-slow
 timing-tiny:
 	$(call timing_run,$(CHECKS_DIR)/timing_bad/tiny_top.log,$(call TINY_TIMING,tiny_top))
 timing-tiny-skew:
 	$(call timing_run,$(CHECKS_DIR)/timing_bad/tiny_top_skew.log,$(call TINY_TIMING,tiny_top_skew))
 timing-tiny-slow:
 	$(call timing_run,$(CHECKS_DIR)/timing_bad/tiny_top_slow.log,$(call TINY_TIMING,tiny_top_slow))
+timing-tiny-shift:
+	$(call timing_run,$(CHECKS_DIR)/timing_bad/tiny_scan_top.log,$(call TINY_SHIFT_TIMING,tiny_scan_top,tests/checks/flat/tiny_scan_top.v))
+timing-tiny-shift-slow:
+	@mkdir -p $(CHECKS_DIR)/timing_bad
+	@$(PYTHON) tests/checks/flat/slow_scan.py tests/checks/flat/tiny_scan_top.v $(CHECKS_DIR)/timing_bad/tiny_scan_top_slow.v --stages 120
+	$(call timing_run,$(CHECKS_DIR)/timing_bad/tiny_scan_top_slow.log,$(call TINY_SHIFT_TIMING,tiny_scan_top_slow,$(CHECKS_DIR)/timing_bad/tiny_scan_top_slow.v))
 
 checks-timing-bad:
 	@$(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) timing-tiny || \
@@ -244,7 +276,13 @@ checks-timing-bad:
 	  { echo "BAD-INPUT FAIL flat timing did not see the skew of a tile clocked 12 buffers late"; exit 1; }
 	@! $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) timing-tiny-slow || \
 	  { echo "BAD-INPUT FAIL flat timing passed a broadcast path through 120 inverters"; exit 1; }
-	@echo "BAD-INPUT PASS flat timing failed a late tile clock and a slow broadcast path, and passed the small hierarchy"
+	@$(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) timing-tiny-shift || \
+	  { echo "BAD-INPUT FAIL flat timing failed the small scan hierarchy in shift mode"; exit 1; }
+	@! $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) timing-tiny-shift-slow || \
+	  { echo "BAD-INPUT FAIL flat timing passed a chain link through 120 delay cells in shift mode"; exit 1; }
+	@grep -q 'scan_in max: slack' $(CHECKS_DIR)/timing_bad/tiny_scan_top_slow.log || \
+	  { echo "BAD-INPUT FAIL flat timing did not name the slow chain crossing in shift mode"; exit 1; }
+	@echo "BAD-INPUT PASS flat timing failed a late tile clock, a slow broadcast path and a slow chain crossing in shift mode, and passed both small hierarchies"
 
 # starting utilization of the tile and the top's channels, by the floorplan check
 checks_def = $(firstword $(wildcard $(addprefix $(CHECKS_BUILD)/$1/,final/$1.def route.def clock.def place.def)))
