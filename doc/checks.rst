@@ -3,7 +3,7 @@ Design checks
 
 Several targets of Chancel-PYR are not measured by the sign-off command, so the project measures them
 with checks of its own. Each check prints one verdict line, ``NAME PASS`` or ``NAME FAIL`` followed by
-its figure, so that a miss can be listed with its figure. Each check also has a bad input on which it
+its figure, so that a miss can be listed with its figure. The flat timing prints one for each mode. Each check also has a bad input on which it
 must fail. ``make checks`` runs every check and ``make checks-bad`` runs every check on its bad input.
 Both end on a line of the form ``N passed, N failed``. The make targets live in the tools folder,
 whose README names the program that runs each step. Scratch output goes to
@@ -26,8 +26,8 @@ whose README names the program that runs each step. Scratch output goes to
      - scan shift through every chain of the placed or routed netlists of both levels
      - every chain is traced from its scan input, and shifts a pattern intact with the traced length
    * - ``checks-timing``
-     - flat timing of the top with twelve tile netlists, at SS and FF
-     - no negative slack, and a core clock spread of at most 100 ps
+     - flat timing of the top with twelve tile netlists, at SS and FF, in functional and shift mode
+     - no negative slack in either mode, and a core clock spread of at most 100 ps
    * - ``checks-utilization``
      - starting utilization of the tile
      - the floorplan check's rule for the tile, 55% to 58.5% of the row area
@@ -136,10 +136,11 @@ a chain ends on a synchronizer, is the floorplan check's part.
 Flat timing
 -----------
 
-``flat_timing.tcl`` runs in one timing session, whose program is the make variable
+``flat_timing.tcl`` runs in one timing session for each mode, whose program is the make variable
 ``TIMING_PROGRAM``. It reads the Liberty files of SS and FF into two corners, the tile's and the top's
 netlists, and links the top with every tile instance as a netlist. It reads the top's SPEF and the
-tile's SPEF once for each tile instance with ``read_spef -path``, then the top's functional SDC.
+tile's SPEF once for each tile instance with ``read_spef -path``, then the top's SDC of the mode:
+``chancel_pyr.func.sdc`` in the functional run and ``chancel_pyr.shift.sdc`` in the shift run.
 
 .. list-table::
    :header-rows: 1
@@ -154,37 +155,77 @@ tile's SPEF once for each tile instance with ``read_spef -path``, then the top's
      - ``final.spef`` of each level where both exist, else placement estimates
      - propagated
 
-The output always states which parasitics and clocks were used. At each corner it reports:
+The output always states the mode, the parasitics and the clocks that were used. Both runs report the
+worst setup and hold path anywhere at each corner. Each group below is then timed for every tile
+instance at both corners, and a row ``flat-timing: row TILE CORNER GROUP SETUP/HOLD ...`` gives the
+worst slack of each group. The worst of each group over the instances is printed with its start and
+end points.
 
-.. list-table::
+.. list-table:: Groups of the functional run
    :header-rows: 1
 
    * - group
      - from
      - to
-   * - worst setup and hold
-     - anywhere
-     - anywhere
-   * - stall in
+   * - ``stall_in``
      - the stall decision register ``u_stall.stall*``
-     - each tile's stall register ``stall_q``, and the top's copies ``*stall_copy*``
-   * - stall gates
-     - each tile's stall register, and the top's copies
-     - the ``ENA`` pins of the clock gates of the same tile, or of the top
-   * - broadcast
+     - the tile's stall register ``stall_q``, and in the row ``top`` the top's copies ``*stall_copy*``
+   * - ``copy_gates``
+     - the top's copy facing the tile, ``g_group[g].u_group.u_stall_gate.stall_copy``
+     - the ``ENA`` pins of that group's frozen gate and of the gates in the tile's port
+       ``g_port[s]``, and in the row ``top`` every copy to every gate of the top
+   * - ``tile_gates``
+     - the tile's stall register
+     - the ``ENA`` pins of the tile's own clock gates
+   * - ``broadcast``
      - the broadcast root's registers ``u_broadcast.*``
-     - through each tile's ``bc_*`` pins to its first registers
+     - through the tile's ``bc_*`` pins to its first registers
+
+Tile t faces the copy of group g = t div 3, and its port in that group is slot s = t mod 3.
+
+.. list-table:: Groups of the shift run
+   :header-rows: 1
+
+   * - group
+     - paths
+   * - ``scan_in``
+     - through the tile's ``scan_in`` pins, from the ``scan_in`` ports or from the chain's previous
+       tile chain
+   * - ``scan_out``
+     - through the tile's ``scan_out`` pins, to the next tile chain or to the top's own flops
+   * - ``scan_en``
+     - from the ``scan_en`` port through the tile's input pins
+   * - ``test_mode``
+     - from the ``test_mode`` port through the tile's input pins
+
+The shift SDC holds ``scan_en`` and ``test_mode`` at 1 by case analysis, which is also all that the
+tile's own shift constraints set on its internals beyond the clock and derates the two levels share.
+The run therefore checks first that no path passes the tile's ``scan_en`` and ``test_mode`` pins, so
+that the top's constants reach the tile, and fails otherwise. The chain crossings are timed in that
+state. A constant has no path, so the run then lifts the case analysis on both ports and times their
+crossings against the shift clock with the SDC's port budgets (3,000 ps late, 0 ps early), as the
+layout flow frees them for its repair. Note that the tile does not read its ``test_mode`` pin: the
+``test_mode`` group reaches the tile through the top's reset bypass and the tile's ``rst_n`` pin.
 
 The skew is the spread of the ``clk`` arrival over the clock pins of every flop of the hierarchy in the
 ``clk`` domain and of the sixteen banks. Derates are removed for this measurement, so that the spread is
 the clock tree's alone. The slow corner's figure uses each pin's late arrival and the fast corner's its
 early arrival, since the fast corner is the earlier one at every pin. ``report_clock_latency`` is printed
-beside it for comparison. The check fails on any negative slack, on a group with no path, on a spread
-above 100 ps, and on a spread that was not measured because the clocks are ideal.
+beside it for comparison. The shift run measures it last, with the test controls free.
+
+Each run ends in a verdict line of its own, and the check fails if either run fails. A run fails on
+any negative slack, on a group with no path, on a tile pin that does not carry a held control, on a
+spread above 100 ps, and on a spread that was not measured because the clocks are ideal.
+
+``make checks-timing-table LAYOUT_COMMIT=HASH`` runs the check and writes the per-tile tables of both
+logs with ``flat_table.py`` into ``runs/flat-timing-tables.rst``. The file names the commit of the
+layouts and of the checks, and the writer fails on a log without a verdict or with a tile missing.
 
 What the check cannot see: every tile instance takes the same tile SPEF, so differences between
 instances come from the top alone. Coupling is counted as ground capacitance. The banks have a typical
 view only, which serves both corners with the SDC's 10% derate. The ``ring_clk`` skew is not measured.
+Capture in shift mode, the transition of ``scan_en`` between shift and capture at the functional clock,
+and chain 16 on ``ring_clk``, which passes no tile, are not timed as crossings.
 
 Utilization and channels
 ------------------------
@@ -220,6 +261,10 @@ Bad inputs
      - two tiles whose top passes, then with one tile's clock 12 buffers late and with the broadcast
        into one tile through 120 inverters (``tests/checks/flat``)
      - pass; spread 297.3 ps at SS; setup slack -409.1 ps at SS
+   * - flat timing, shift mode
+     - two scan tiles whose top passes in shift mode, then with the chain link between the tiles
+       through 120 ``HB4xp67`` delay cells (``tests/checks/flat/slow_scan.py``)
+     - pass; scan-in setup slack -2,742.4 ps at SS
    * - channels
      - the top's DEF with ``g_tile[1]`` moved 3 um east (``tests/checks/move_tile.py``)
      - channel of 14.988 um
@@ -249,6 +294,10 @@ Make variables
      - the latest DEF of each level and the tile's floorplan DEF
    * - ``TIMING_PROGRAM``, ``TIMING_CLOCKS``
      - the layout tool, and ideal or propagated by the top's stage
+   * - ``TIMING_SDC``, ``TIMING_SHIFT_SDC``
+     - the top's functional and shift constraints
+   * - ``LAYOUT_COMMIT``, ``TIMING_TABLE``
+     - none (the table target needs it), and ``runs/flat-timing-tables.rst``
    * - ``CHECKS_DIR``, ``CHECKS_THREADS``
      - the scratch folder above, and 4
 
