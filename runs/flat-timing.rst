@@ -83,6 +83,11 @@ of port t mod 3. Scan-in hold is the tightest crossing: the chain heads take ``s
 early input delay of 0 ps from the mean clock arrival. The tile does not read its ``test_mode``
 pin, so that group reaches each tile through the top's reset bypass and the tile's ``rst_n``.
 
+Sign-off's shift run of the top with the release bars (7f8eaba, same layouts) times the same
+scan-in hold checks at the tile's Liberty pins. The flat figures are tighter in every instance, by
+1.5 to 18.5 ps at FF and 3.3 to 37.3 ps at SS. The least is in ``g_tile[6]`` at FF, +19.7 ps flat
+against +30.2 ps in sign-off, from ``scan_in[8]``.
+
 .. include:: flat-timing-tables.rst
 
 Not checked
