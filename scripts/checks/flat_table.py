@@ -18,6 +18,7 @@ GROUPS = {
         ("test_mode", "test_mode into the tile"),
     ],
 }
+FREED = {"scan_en", "test_mode"}
 COLUMNS = [("ss", 0, "setup SS"), ("ff", 1, "hold FF"), ("ff", 0, "setup FF"), ("ss", 1, "hold SS")]
 
 
@@ -89,7 +90,7 @@ def group_table(rows, group, title, instances):
         body.append([tile] + cells)
     body.append(["worst"] + [f"{value:+.1f} ({tile.split('.')[0]})" for value, tile in worst])
     header = ["tile"] + [name for _, _, name in COLUMNS]
-    return simple_table(title, header, body), worst
+    return simple_table(title, header, body)
 
 
 def main():
@@ -114,8 +115,8 @@ def main():
             rows, _, facts = logs[mode]
             lines += [f"Verdict of the {mode} mode: ``{facts['verdict']}``", ""]
             for group, title in groups:
-                table, _ = group_table(rows, group, f"{title}, {mode} mode", facts["instances"])
-                lines += table
+                caption = f"{title}, {mode} mode" + (" with the controls freed" if group in FREED else "")
+                lines += group_table(rows, group, caption, facts["instances"])
         spread_rows = []
         for mode in GROUPS:
             spreads = logs[mode][1]
@@ -127,8 +128,8 @@ def main():
                                     f"{float(earliest):.1f} to {float(latest):.1f}",
                                     f"{float(spread):.1f}", f"{args.skew_limit:.0f}"])
         lines += simple_table("Clock arrival over every flop and bank clock pin",
-                            ["mode", "corner", "clock pins", "arrival, ps", "spread, ps", "limit, ps"],
-                            spread_rows)
+                              ["mode", "corner", "clock pins", "arrival, ps", "spread, ps", "limit, ps"],
+                              spread_rows)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"flat table: {error}")
         return 1
