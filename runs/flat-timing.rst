@@ -4,7 +4,7 @@ Flat timing in both modes
 The signed-off hierarchy, the routed top of commit 5daa153 with twelve instances of the routed tile,
 was timed flat in functional and in shift mode. The flow rebuilds these layouts byte for byte at
 082b3dd. Each level's extracted SPEF was read, the tile's once for each instance, with the clock
-tree propagated, at SS and FF. The checks ran at c78782e.
+tree propagated, at SS and FF. The checks ran at 238eb72.
 
 Sign-off times shift mode at the top with the tile's Liberty views, so the chain crossings at the
 twelve tile edges, and the ``scan_en`` and ``test_mode`` trees into the tiles, had not been timed
@@ -37,8 +37,8 @@ The tightest crossings of the shift run::
   flat-timing: group worst scan_out ff hold 54.2 ps in g_tile[0].u_tile, g_tile[0].u_tile/u_decode.u_bits.chunk[0]$_SDFFE_PP0P_/QN to g_group[0].u_group.g_port[0].u_port.u_return.q[7]$_DFF_P_/SI
   flat-timing: group worst test_mode ff hold 71.5 ps in g_tile[6].u_tile, test_mode to g_tile[6].u_tile/reset_n$_DFF_P_/D
 
-At cdbe947, which differs from c78782e only in the checks document, ``make -f tools/checks.mk checks``
-passed (6 passed, 0 failed) and ``checks-bad`` passed (5 passed, 0 failed) with the same variables. In shift mode the small scan hierarchy passed, and its copy with
+At the same commit ``make -f tools/checks.mk checks`` passed (6 passed, 0 failed, 105 s) and
+``checks-bad`` passed (5 passed, 0 failed, 18 s) with the same variables. In shift mode the small scan hierarchy passed, and its copy with
 the chain link between the tiles through 120 delay cells failed with -2,742.4 ps of scan-in setup at
 SS.
 
