@@ -8,7 +8,8 @@ tree propagated, at SS and FF. The checks ran at 238eb72.
 
 Sign-off times shift mode at the top with the tile's Liberty views, so the chain crossings at the
 twelve tile edges, and the ``scan_en`` and ``test_mode`` trees into the tiles, had not been timed
-through the routed tiles. The flat timing now runs a second session with the top's shift
+through the routed tiles. Sign-off holds ``scan_en`` and ``test_mode`` by case analysis in both
+modes, so their trees are not timed there at all. The flat timing now runs a second session with the top's shift
 constraints (100 MHz on both clocks, ``scan_en`` and ``test_mode`` held at 1). The tile's own shift
 constraints set nothing inside the tile beyond what the top's give it, provided that the held
 controls reach the tile's pins. The run confirms this (no path passes those pins) before it times
@@ -38,9 +39,9 @@ The tightest crossings of the shift run::
   flat-timing: group worst test_mode ff hold 71.5 ps in g_tile[6].u_tile, test_mode to g_tile[6].u_tile/reset_n$_DFF_P_/D
 
 At the same commit ``make -f tools/checks.mk checks`` passed (6 passed, 0 failed, 105 s) and
-``checks-bad`` passed (5 passed, 0 failed, 18 s) with the same variables. In shift mode the small scan hierarchy passed, and its copy with
-the chain link between the tiles through 120 delay cells failed with -2,742.4 ps of scan-in setup at
-SS.
+``checks-bad`` passed (5 passed, 0 failed, 18 s) with the same variables. In shift mode the small
+scan hierarchy passed, and its copy with the chain link between the tiles through 120 delay cells
+failed with -2,742.4 ps of scan-in setup at SS.
 
 Results
 -------
@@ -79,8 +80,8 @@ Every tile instance meets setup and hold in both modes at both corners, and the 
 The earlier group of stall gates timed each tile's stall register to the gates inside the same
 tile, and at the top every copy to every gate. It is kept as ``tile_gates`` in the log, and the
 new group follows the copy of crossbar group t div 3 to the group's frozen gate and to the gates
-of port t mod 3. Scan-in hold is the tightest crossing: the chain heads take ``scan_in`` with an
-early input delay of 0 ps from the mean clock arrival. The tile does not read its ``test_mode``
+of port t mod 3. Scan-in hold is the tightest crossing, because the chain heads take ``scan_in``
+with an early input delay of 0 ps from the mean clock arrival. The tile does not read its ``test_mode``
 pin, so that group reaches each tile through the top's reset bypass and the tile's ``rst_n``.
 
 Sign-off's shift run of the top with the release bars (7f8eaba, same layouts) times the same
