@@ -87,7 +87,14 @@ pin, so that group reaches each tile through the top's reset bypass and the tile
 Sign-off's shift run of the top with the release bars (7f8eaba, same layouts) times the same
 scan-in hold checks at the tile's Liberty pins. The flat figures are tighter in every instance, by
 1.5 to 18.5 ps at FF and 3.3 to 37.3 ps at SS. The least is in ``g_tile[6]`` at FF, +19.7 ps flat
-against +30.2 ps in sign-off, from ``scan_in[8]``.
+against +30.2 ps in sign-off, from ``scan_in[8]``. The shift run repeated on sign-off's own
+extraction of both levels gives +18.8 ps there, so the difference lies in the tile's timing view
+and not in the parasitics::
+
+  make -f tools/checks.mk checks-timing-shift CHECKS_BUILD=/var/cache/chancel-pyr/build \
+    CHECKS_DIR=/var/cache/chancel-pyr/checks-flat/signoff-spef CHECKS_THREADS=4 \
+    TOP_SPEF=/var/cache/chancel-pyr/so_top_release/parasitics/SS.spef \
+    TILE_SPEF=/var/cache/chancel-pyr/so_tile_release/parasitics/SS.spef
 
 .. include:: flat-timing-tables.rst
 
