@@ -82,7 +82,7 @@ $(FLOW_BUILD)/$1/final/$1.gds: $(FLOW_BUILD)/$1/stamps/gds.sha
 
 # the level's abstract and a timing view of each corner, for the level above and the chip
 $(FLOW_BUILD)/$1/stamps/views.sha: $(FLOW_BUILD)/$1/final/$1.odb $(FLOW_FLOORPLAN_INPUTS_$1) FORCE
-	$$(call content_stamp,$(call flow_inputs,$1,views) $(FLOW_BUILD)/$1/final/$1.odb $(FLOW_BUILD)/$1/final/$1.spef $(FLOW_FLOORPLAN_INPUTS_$1),$(FLOW_CORNERS))
+	$$(call content_stamp,$(call flow_inputs,$1,views) $(wildcard flow/$1/abstract.tcl) $(FLOW_BUILD)/$1/final/$1.odb $(FLOW_BUILD)/$1/final/$1.spef $(FLOW_FLOORPLAN_INPUTS_$1),$(FLOW_CORNERS))
 
 $(FLOW_VIEWS_$1) &: $(FLOW_BUILD)/$1/stamps/views.sha
 	$$(call flow_views,$1,final)

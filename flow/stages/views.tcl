@@ -41,4 +41,10 @@ set corner [string tolower $kit_corner]
 write_timing_model -library_name ${level}_$corner [file join $view_dir ${level}_$corner.lib]
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers [file join $view_dir $level.lef]
+
+  # a level that is no rectangle cuts its abstract to its outline
+  set outline_script [file join $flow_dir $level abstract.tcl]
+  if {[file exists $outline_script]} {
+    source $outline_script
+  }
 }
