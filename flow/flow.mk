@@ -8,6 +8,8 @@ FLOW_THREADS ?= $(or $(THREADS),8)
 FLOW_LEVELS := pyr_tile chancel_pyr
 FLOW_STAGES := floorplan pdn gplace place clock route eco
 FLOW_CORNERS := SS TT FF
+FLOW_HANDOFF_CORNERS := ss tt ff
+FLOW_MODES := func shift
 FLOW_KIT := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 FLOW_LIB := $(filter-out flow/lib/image.tcl,$(wildcard flow/lib/*.tcl))
 OPENROAD ?= openroad
@@ -98,6 +100,9 @@ $(foreach stage,$(FLOW_STAGES),$1-$(stage): $(FLOW_BUILD)/$1/$(stage).odb
 $1-finish: $(FLOW_BUILD)/$1/final/$1.odb
 $1-gds: $(FLOW_BUILD)/$1/final/$1.gds
 $1-views: $(FLOW_VIEWS_$1)
+$1-spef: $(foreach corner,$(FLOW_HANDOFF_CORNERS),$(FLOW_BUILD)/$1/final/$1_$(corner).spef)
+$1-sdc: $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/$1/final/$1.$(mode).sdc)
+$1-handoff: $(FLOW_BUILD)/$1/final/MANIFEST
 
 $1-check: $(FLOW_BUILD)/$1/place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $1 --setup flow/$1/setup.tcl \
@@ -119,18 +124,38 @@ FLOW_GDS_EMPTY_chancel_pyr := fakeram_256x128
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # each level's constraints of both modes beside its views
-FLOW_MODES := func shift
 define flow_sdc
 $(FLOW_BUILD)/$1/final/$1.$2.sdc: constraints/$1.$2.sdc $(FLOW_BUILD)/$1/final/$1.odb
 	@cmp -s constraints/$1.$2.sdc $$@ || cp constraints/$1.$2.sdc $$@
 endef
 $(foreach level,$(FLOW_LEVELS),$(foreach mode,$(FLOW_MODES),$(eval $(call flow_sdc,$(level),$(mode)))))
 
-# what the chip takes of each level: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC
-handoff: layout $(FLOW_VIEWS_pyr_tile) $(FLOW_VIEWS_chancel_pyr) \
-  $(foreach level,$(FLOW_LEVELS),$(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/$(level)/final/$(level).$(mode).sdc))
+# The kit's extraction rules hold one RC corner, so each corner's SPEF is a copy of the finish
+# stage's extraction, named as the chip's flow looks for it.
+define flow_spef
+$(FLOW_BUILD)/$1/final/$1_$2.spef: $(FLOW_BUILD)/$1/final/$1.odb
+	@cmp -s $(FLOW_BUILD)/$1/final/$1.spef $$@ || cp $(FLOW_BUILD)/$1/final/$1.spef $$@
+endef
+$(foreach level,$(FLOW_LEVELS),$(foreach corner,$(FLOW_HANDOFF_CORNERS),$(eval $(call flow_spef,$(level),$(corner)))))
 
-.PHONY: $(foreach level,$(FLOW_LEVELS),$(addprefix $(level)-,$(FLOW_STAGES) finish gds check)) \
+# what the chip takes of each level, and the make target that builds each file
+flow_handoff = $(FLOW_BUILD)/$1/final/$1.gds:$1-gds \
+  $(foreach file,$(FLOW_VIEWS_$1),$(file):$1-views) \
+  $(FLOW_BUILD)/$1/final/$1.v:$1-finish \
+  $(foreach corner,$(FLOW_HANDOFF_CORNERS),$(FLOW_BUILD)/$1/final/$1_$(corner).spef:$1-spef) \
+  $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/$1/final/$1.$(mode).sdc:$1-sdc)
+
+# the manifest is rewritten only when a line of it changes
+define flow_manifest
+$(FLOW_BUILD)/$1/final/MANIFEST: $(foreach item,$(call flow_handoff,$1),$(firstword $(subst :, ,$(item)))) \
+  flow/lib/manifest.py flow/$1/handoff.txt FORCE
+	@$(PYTHON) flow/lib/manifest.py --level $1 --notes flow/$1/handoff.txt --out $$@ $(call flow_handoff,$1)
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_manifest,$(level))))
+
+handoff: layout $(foreach level,$(FLOW_LEVELS),$(level)-handoff)
+
+.PHONY: $(foreach level,$(FLOW_LEVELS),$(addprefix $(level)-,$(FLOW_STAGES) finish gds check spef sdc handoff)) \
         $(addsuffix -views,$(FLOW_LEVELS)) handoff layout layout-images layout-check check-floorplan-test
 
 layout: $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/final/$(level).gds)
