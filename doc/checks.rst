@@ -34,6 +34,9 @@ whose README names the program that runs each step. Scratch output goes to
    * - ``checks-channels``
      - channels between the tiles of the top
      - the floorplan check finds no channel wider than 12 um
+   * - ``checks-lef-notch``
+     - the top's abstract against the notch
+     - no shape of a layer below M8 lies in the notch, and the outline is on the OVERLAP layer
 
 Reset simulation
 ----------------
@@ -197,6 +200,26 @@ and turn its items ``starting utilization`` and ``top channels`` into verdict li
 
 What the check cannot see: the floorplan check prints the widest channel only when a channel fails.
 
+Abstract notch
+--------------
+
+The chip places its motion-estimation engine in the top's notch, so the top's abstract must leave the
+notch free below M8. ``lef_notch.py`` reads the abstract, the kit's technology LEF for the order of
+the layers, and the top's latest DEF. The notch is the corner of the DEF's die area that the
+floorplan's routing blockages reach, taken for each layer from that layer's blockage. On M1 and M2
+it starts 0.054 um further in than on M3 to M7, as their blockage does. Layers without a blockage,
+such as the implants and the outline, take the largest notch.
+
+Every ``RECT`` and ``POLYGON`` of a pin or an obstruction is clipped to the notch of its layer. The
+check fails on a shape with any area in the notch on a layer below M8 (the implant and well layers,
+M1 to M7 and their cuts) or on the OVERLAP layer, and on an abstract without an OVERLAP shape.
+Shapes on M8 and above are counted but allowed, since the top's supply straps cross the notch there.
+With ``--counts`` the check prints the shapes of each layer in and outside the notch.
+
+What the check cannot see: it reads the abstract and not the layout, so metal of the layout in the
+notch that the abstract leaves out is not found. It does not judge whether the openings to the pins
+on the notch's edges are wide enough for the chip's router.
+
 Bad inputs
 ----------
 
@@ -226,6 +249,11 @@ Bad inputs
    * - utilization
      - the floorplan check's own small tile case ``tile_flop_unchained``
      - 64.2%
+   * - abstract notch
+     - an excerpt of the top's abstract as written before the notch was cut, with its header, seven
+       pins and every obstruction (``tests/checks/chancel_pyr_bloated.lef``, cut by
+       ``tests/checks/lef_excerpt.py``)
+     - 13 shapes in the notch below M8, on the six implant layers and M1 to M7
 
 Make variables
 --------------
@@ -247,6 +275,8 @@ Make variables
      - the latest DEF of each level, else the synthesized netlist, for the SLVT share
    * - ``TILE_DEF``, ``TOP_DEF``, ``TILE_FLOORPLAN_DEF``
      - the latest DEF of each level and the tile's floorplan DEF
+   * - ``TOP_LEF``, ``TECH_LEF``
+     - the top's abstract in ``final``, and the kit's technology LEF
    * - ``TIMING_PROGRAM``, ``TIMING_CLOCKS``
      - the layout tool, and ideal or propagated by the top's stage
    * - ``CHECKS_DIR``, ``CHECKS_THREADS``
