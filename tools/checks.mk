@@ -296,8 +296,33 @@ checks-floorplan-bad:
 	  echo "BAD-INPUT FAIL the utilization check passed a tile at 64%"; exit 1; \
 	else echo "BAD-INPUT PASS the utilization check failed a tile at 64%"; fi
 
-CHECKS := checks-reset-x checks-slvt checks-scan checks-timing checks-utilization checks-channels
-CHECKS_BAD := checks-reset-x-bad checks-slvt-bad checks-scan-bad checks-timing-bad checks-floorplan-bad
+# the top's abstract against the notch of its DEF
+TECH_LEF ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+TOP_LEF ?= $(CHECKS_BUILD)/chancel_pyr/final/chancel_pyr.lef
+
+.PHONY: checks-lef-notch checks-lef-notch-bad
+
+checks-lef-notch:
+	@test -n "$(TOP_DEF)" || { echo "LEF-NOTCH FAIL no DEF of chancel_pyr to take the notch from"; exit 1; }
+	@$(PYTHON) scripts/checks/lef_notch.py --lef $(TOP_LEF) --def $(TOP_DEF) --tech $(TECH_LEF)
+
+# the bad input: an excerpt of the abstract as it was written before the notch was cut
+checks-lef-notch-bad:
+	@mkdir -p $(CHECKS_DIR)/lef_notch_bad
+	@if $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-lef-notch \
+	    TOP_LEF=tests/checks/chancel_pyr_bloated.lef > $(CHECKS_DIR)/lef_notch_bad/run.log 2>&1; then \
+	  tail -1 $(CHECKS_DIR)/lef_notch_bad/run.log; \
+	  echo "BAD-INPUT FAIL the notch check passed the bloated abstract"; exit 1; \
+	fi; \
+	grep -h '^LEF-NOTCH' $(CHECKS_DIR)/lef_notch_bad/run.log; \
+	if grep -q '^LEF-NOTCH FAIL .* in the notch below M8' $(CHECKS_DIR)/lef_notch_bad/run.log; then \
+	  echo "BAD-INPUT PASS the notch check failed the bloated abstract"; \
+	else echo "BAD-INPUT FAIL the notch check failed the bloated abstract for another reason"; exit 1; fi
+
+CHECKS := checks-reset-x checks-slvt checks-scan checks-timing checks-utilization checks-channels \
+  checks-lef-notch
+CHECKS_BAD := checks-reset-x-bad checks-slvt-bad checks-scan-bad checks-timing-bad checks-floorplan-bad \
+  checks-lef-notch-bad
 
 # every check runs, and any failure fails the whole
 checks:
