@@ -19,10 +19,10 @@ Hand-off files
      - content
    * - ``<level>.gds``
      - ``<level>-gds``
-     - layout merged with the kit's cells and, at the top, the tile's GDS; the banks are empty cells
+     - layout merged with the kit's cells and, at the top, the tile's GDS, with the banks as empty cells
    * - ``<level>.lef``
      - ``<level>-views``
-     - abstract; the top's cut to its L
+     - abstract, the top's cut to its L
    * - ``<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - ``<level>-views``
      - timing views, one session a corner
