@@ -73,9 +73,14 @@ south-east leg from (240.624, 12.960) to (455.490, 226.800). The banks fill the 
 from (13.824, 12.960) to (196.108, 181.200). Chancel-PYR design specification derives these sizes
 (section Floorplan).
 
-Note that the abstract (``chancel_pyr.lef``) is the whole 457.65 um square, with obstructions on
-every layer from M1 to M9 over all of it, the notch included. It does not yet show the notch as
-free.
+The abstract (``chancel_pyr.lef``) follows the L. Its obstructions on M1 to M7 stop at the notch's
+edges, the outline is one polygon on the OVERLAP layer, and the 16 M8 and 16 M9 straps that cross
+the notch are shapes of the ``VDD`` and ``VSS`` pins, so a block placed in the notch can take its
+supply from them. The obstruction is opened from each of the 39 pins on the notch's edges to the
+notch. The layout flow's reference gives the details (section Abstracts). Note that the kit's
+technology LEF has no OVERLAP layer, so a chip whose technology LEF also lacks it sees the L only in
+the obstructions. ``make -f tools/checks.mk checks-lef-notch`` fails on any shape below M8 in the
+notch.
 
 Pins
 ----
@@ -408,7 +413,9 @@ will use. It has an abstract and a typical timing view and no layout, and the fo
 
 - Every path to or from a bank was timed at SS and FF with the typical view, derated by 10% each
   way (1.10 late, 0.90 early). The top's worst setup path ends at a data pin of bank 1 of group 1,
-  +18.1 ps at SS in sign-off and +7.1 ps in flat timing (``runs/signoff-first.rst``).
+  +18.1 ps at SS in sign-off and +7.1 ps in flat timing (``runs/signoff-first.rst``). The flat figure
+  reads the hand-off SPEF, whose wires carry 3 to 13% more capacitance than sign-off's own
+  extraction, and gives +18.1 ps on sign-off's (``runs/parasitics.rst``).
 - The banks' clock pins were fed to meet the registers' clock arrival with the typical view's pin
   loads.
 - The drc and lvs checks saw each bank as a black box of its abstract's pins and obstructions, and
@@ -420,9 +427,7 @@ will use. It has an abstract and a typical timing view and no layout, and the fo
 Open items
 ----------
 
-- The clock and ring pins lie inside the abstract's obstructions (see Outline). A chip that places
-  the motion-estimation engine in the notch, or routes to those pins from it, needs an abstract
-  whose obstructions on M1 to M7 follow the L.
+- No block was placed in the notch and routed against the abstract's pin openings.
 - The drop was analysed with ideal supplies on every M9 strap, not with the chip's bumps.
 - The banks' timing, layout and power are those of the stand-in above.
 - Only scan shift is constrained in test mode. Capture with ``test_mode`` at 1 has no constraints of
