@@ -9,6 +9,8 @@ BENCH_RTL ?= rtl/pyr_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard r
              $(sort $(wildcard rtl/top/*.sv))
 BENCH_MODELS ?= $(sort $(wildcard tb/models/*.sv))
 BENCH_SOURCES ?= $(BENCH_RTL) $(BENCH_MODELS) tb/chancel_pyr_tb.sv
+# assertions bound into the RTL; the design's bench in sign-off stays without them
+BENCH_CHECKS ?= tb/stall_checks.sv
 
 BENCH_PERIOD_NS ?= 0.943
 BENCH_RUNS ?= workload extremes tile_order identity backtoback conflicts backpressure \
@@ -20,10 +22,10 @@ BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(BENCH_SOURCES)
+$(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_CHECKS)
 	mkdir -p $(BENCH_DIR)
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --top-module $(BENCH_TOP) -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/obj $(BENCH_SOURCES) \
+	  --top-module $(BENCH_TOP) -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/obj $(BENCH_SOURCES) $(BENCH_CHECKS) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; false)
 
 # one run: the log's last line must be BENCH PASS
