@@ -13,9 +13,8 @@ package stall_checks_pkg;
   localparam int ROLE_STALL_GATE = 1;
   localparam int ROLE_FROZEN = 2;
   localparam int ROLE_TILE_SIDE = 3;
-  localparam int ROLE_QUEUE_ENTRY = 4;
-  localparam int ROLE_RETURN = 5;
-  localparam int ROLE_RETURN_SPARE = 6;
+  localparam int ROLE_RETURN = 4;
+  localparam int ROLE_QUEUE_WRITE = 5;
 
   // One copy of the state serves every bound checker. Its functions are static class methods
   // because Verilator would otherwise inline them into each of the thousand clock gates.
@@ -50,11 +49,12 @@ package stall_checks_pkg;
     // tile ports, numbered 3g + s
     static bit tile_side_load [PORTS];
     static bit tile_side_load_last [PORTS];
-    static int queue_pushes [PORTS];
     static bit return_load [PORTS];
     static bit return_load_last [PORTS];
-    static int return_spare_writes [PORTS];
     static int return_count [PORTS];
+
+    // writes into the request queues and the return queues' spare entries of a group
+    static int queue_writes [GROUPS];
 
     static function bit checking();
       return cycle > quiet_until;
@@ -88,7 +88,7 @@ package stall_checks_pkg;
       string rest = at < 0 ? path : path.substr(at + 5, path.len() - 1);
       for (int i = rest.len() - 1; i > 0; i--)
         if (rest[i] == ".") return rest.substr(0, i - 1);
-      return rest;
+      return "dut";
     endfunction
 
     static function void start(input string path);
@@ -124,17 +124,16 @@ package stall_checks_pkg;
         role = ROLE_FROZEN;
       else if (find(place, "u_port.u_tile_side") >= 0)
         role = ROLE_TILE_SIDE;
-      else if (find(place, "u_port.u_queue.g_entry") >= 0)
-        role = ROLE_QUEUE_ENTRY;
       else if (find(place, "u_port.u_return.") >= 0)
         role = ROLE_RETURN;
-      else if (find(place, "u_port.u_return_queue.g_ring.g_entry") >= 0)
-        role = ROLE_RETURN_SPARE;
+      else if (find(place, "u_out_return") < 0 && find(place, "u_return_queue.u_head") < 0 && index_after(place, "g_group") >= 0)
+        role = ROLE_QUEUE_WRITE;
       if (role == ROLE_NONE) return -1;
       if (role == ROLE_STALL_GATE) stall_registers++;
       gate_place.push_back(place);
       gate_role.push_back(role);
-      gate_port.push_back(index_after(place, "g_group") * SLOTS + index_after(place, "g_port"));
+      gate_port.push_back(role == ROLE_QUEUE_WRITE ? index_after(place, "g_group")
+                                                   : index_after(place, "g_group") * SLOTS + index_after(place, "g_port"));
       return gate_place.size() - 1;
     endfunction
 
@@ -152,9 +151,8 @@ package stall_checks_pkg;
       if (rose) begin
         case (role)
           ROLE_TILE_SIDE: tile_side_load[port] = 1'b1;
-          ROLE_QUEUE_ENTRY: queue_pushes[port]++;
           ROLE_RETURN: return_load[port] = 1'b1;
-          ROLE_RETURN_SPARE: return_spare_writes[port]++;
+          ROLE_QUEUE_WRITE: queue_writes[port]++;
           default: ;
         endcase
       end
@@ -164,8 +162,8 @@ package stall_checks_pkg;
     static function void end_cycle(input bit reset_n, input bit test_enable);
       bit push;
       bit pop;
-      bit spare;
-      string port_place;
+      int loads;
+      int spares;
 
       if (!reset_n || test_enable) rest();
 
@@ -177,30 +175,31 @@ package stall_checks_pkg;
         if (stall_now && stall_last_valid && !stall_last) frozen_stretches++;
       end
 
-      for (int p = 0; p < PORTS; p++) begin
-        port_place = $sformatf("g_group[%0d].u_group.g_port[%0d].u_port", p / SLOTS, p % SLOTS);
+      for (int g = 0; g < GROUPS; g++) begin
+        loads = 0;
+        spares = 0;
+        for (int p = g * SLOTS; p < (g + 1) * SLOTS; p++) begin
+          loads += int'(tile_side_load_last[p]);
 
-        // push once, at the edge after the T register was loaded
-        if (checking() && stall_last_valid && queue_pushes[p] != int'(tile_side_load_last[p]))
-          fail("stall-push", port_place, $sformatf("%0d pushes, but the T register was loaded %0d times at the edge before",
-                                                   queue_pushes[p], tile_side_load_last[p]));
+          // A spare entry of a return queue takes read data only behind data that the tile has
+          // not taken, and a tile takes the head at every enabled edge.
+          push = return_load_last[p];
+          pop = return_count[p] != 0 && !stall_last;
+          spares += int'(push && return_count[p] != 0 && !(pop && return_count[p] == 1));
+          return_count[p] = checking() ? return_count[p] + int'(push) - int'(pop) : 0;
 
-        // A spare entry of a return queue takes read data only behind data that the tile has not
-        // taken yet, and a tile takes its head at every enabled edge.
-        push = return_load_last[p];
-        pop = return_count[p] != 0 && !stall_last;
-        spare = push && return_count[p] != 0 && !(pop && return_count[p] == 1);
-        if (checking() && stall_last_valid && return_spare_writes[p] != int'(spare))
-          fail("return-queue", {port_place, ".u_return_queue"}, $sformatf("%0d spare entries written, %0d expected with %0d held",
-                                                                        return_spare_writes[p], spare, return_count[p]));
-        return_count[p] = checking() ? return_count[p] + int'(push) - int'(pop) : 0;
+          tile_side_load_last[p] = tile_side_load[p];
+          tile_side_load[p] = 1'b0;
+          return_load_last[p] = return_load[p];
+          return_load[p] = 1'b0;
+        end
 
-        tile_side_load_last[p] = tile_side_load[p];
-        tile_side_load[p] = 1'b0;
-        queue_pushes[p] = 0;
-        return_load_last[p] = return_load[p];
-        return_load[p] = 1'b0;
-        return_spare_writes[p] = 0;
+        // each T register is pushed once, at the edge after it was loaded
+        if (checking() && stall_last_valid && queue_writes[g] != loads + spares)
+          fail("queue-writes", $sformatf("g_group[%0d].u_group", g),
+               $sformatf("%0d queue entries written, expected %0d pushes of T registers loaded at the edge before and %0d spare return entries",
+                         queue_writes[g], loads, spares));
+        queue_writes[g] = 0;
       end
 
       stall_last = stall_now;
