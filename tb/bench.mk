@@ -45,3 +45,36 @@ bench: $(BENCH_BIN)
 	done; \
 	echo "$$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# bad inputs of the stall assertions: each patch in tests/checks breaks one rule in a copy of the
+# RTL, and the conflicts run must then end in a BENCH FAIL of the check paired with it
+BENCH_BAD := stall_decision_late=stall-decision stall_flag_no_conflict=stall-flag \
+             stall_register_late=stall-register stall_gate_tile_side=stall-gate stall_push_held=queue-writes \
+             return_queue_spare_enable=queue-writes stall_seen_flags_tied=stall-seen
+BENCH_BAD_RUN ?= conflicts
+bench_bad_patches := $(foreach pair,$(BENCH_BAD),$(firstword $(subst =, ,$(pair))))
+bench_bad_check = $(word 2,$(subst =, ,$(filter $1=%,$(BENCH_BAD))))
+
+.PHONY: bench-bad $(addprefix bench-bad-,$(bench_bad_patches))
+
+$(addprefix bench-bad-,$(bench_bad_patches)): bench-bad-%:
+	@rm -rf $(BENCH_DIR)/bad/$* && mkdir -p $(BENCH_DIR)/bad/$*
+	@cp -r rtl $(BENCH_DIR)/bad/$*/
+	@patch -s -d $(BENCH_DIR)/bad/$* -p1 < tests/checks/$*.patch
+	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module $(BENCH_TOP) -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/bad/$*/obj \
+	  $(subst rtl/,$(BENCH_DIR)/bad/$*/rtl/,$(BENCH_RTL)) $(BENCH_MODELS) tb/chancel_pyr_tb.sv $(BENCH_CHECKS) \
+	  > $(BENCH_DIR)/bad/$*/build.log 2>&1 || (tail -20 $(BENCH_DIR)/bad/$*/build.log; false)
+	@$(BENCH_DIR)/bad/$*/obj/V$(BENCH_TOP) +test=$(BENCH_BAD_RUN) +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(BENCH_DIR)/bad/$*/run.log 2>&1; \
+	line=$$(grep -m1 '^BENCH FAIL $(BENCH_BAD_RUN): $(call bench_bad_check,$*) at ' $(BENCH_DIR)/bad/$*/run.log); \
+	if [ -n "$$line" ]; then echo "$$line"; echo "BAD-INPUT PASS $(call bench_bad_check,$*) failed on $*"; \
+	else grep -h '^BENCH' $(BENCH_DIR)/bad/$*/run.log | head -2; \
+	  echo "BAD-INPUT FAIL $(call bench_bad_check,$*) did not fail on $*"; exit 1; fi
+
+bench-bad:
+	@failed=0; for patch in $(bench_bad_patches); do \
+	  $(MAKE) -s --no-print-directory -f tb/bench.mk bench-bad-$$patch || failed=$$((failed + 1)); \
+	done; \
+	echo "$$(( $(words $(bench_bad_patches)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
