@@ -71,3 +71,10 @@ scheme = "qualified"
 from = ["u_ring.u_frames.q", "u_ring.g_gain[*].u_gain.q", "u_ring.g_shift[*].u_shift.q", "u_ring.g_weight[*].u_weight.q"]
 to = ["u_config.u_copy.q"]
 reason = "the ring holds its configuration registers still while the copy request is up, and the core loads them on the synchronized request"
+
+# the design's bench again with the stall assertions bound in; it cannot be the design's own
+# bench, which runs on the netlists and may not reach inside the design
+[[extra_bench]]
+top = "chancel_pyr_tb"
+files = ["tb/chancel_pyr_tb.sv", "tb/stall_checks.sv"]
+plusargs = ["+test=conflicts", "+test=extremes", "+test=interleave"]

@@ -48,3 +48,9 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "unread_input"
 names = ["bc_cmd[7]", "bc_beat_data[6]", "test_mode"]
 reason = "bit 7 of the command is reserved and bit 6 of a beat (start of a super-block) matters only to the top's input unit, so their input registers are swept; test_mode has no use in the tile, whose reset arrives registered from the top and whose clock gates take scan_en as test enable"
+
+# the top's bench again with the stall assertions bound in, as at the top
+[[extra_bench]]
+top = "chancel_pyr_tb"
+files = ["rtl/pyr_pkg.sv", "rtl/lib/*.sv", "rtl/tile/*.sv", "rtl/top/*.sv", "tb/chancel_pyr_tb.sv", "tb/stall_checks.sv"]
+plusargs = ["+test=conflicts", "+test=extremes", "+test=interleave"]
