@@ -256,6 +256,30 @@ enabled edges. Four entries are needed because a tile has at most four reads out
 four can return while the tile is frozen. The crossbar model check confirms both depths and shows
 three entries overflowing in each.
 
+The stall stops the tiles' bank writes at their source, not at the banks. From the edge that starts
+n + 3 no tile issues a request and no T register is loaded. The last request to enter a queue is
+pushed at that edge, from a T register loaded at the edge before, and none enters until the release
+has reached the gates. The bank writes that go on are those already queued: each bank still takes
+one request a cycle, so the losing head and the up to three requests behind it in each queue are
+written while the stall is held. Only the tiles write the banks, and the output unit's reads are
+served as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank traffic while S is high
+     - from the edge that starts n + 3
+   * - writes and reads issued by a tile
+     - stopped in the tile's output register, which holds its request
+   * - requests in T registers
+     - none loaded, none pushed again
+   * - requests in the bank-side queues
+     - served, one a bank a cycle in slot order, writes included
+   * - output unit reads
+     - served when no tile queue head asks for the bank
+   * - read data for a tile
+     - kept in its return queue until the tile's next enabled edge
+
 Clocks, resets and test
 -----------------------
 
