@@ -166,6 +166,6 @@ These came from the first synthesis and placement, and change the plan's figures
        losing port's queue peaks at four entries even with the stall decision held at 0. The bench
        checks data and handshakes, not cycle counts, so mutants in the decision's OR survive.
      - minor
-     - None in the design. The stall stays as the requirements state it; the weakness is listed, and
-       the crossbar model check and the unit harnesses cover the stall's rules.
-     - crossbar model check; the top's mutant report
+     - None in the design. Assertions bound into the RTL check the flags, D, every S, every gate of the
+       frozen domain and the queue pushes cycle by cycle, and the ``conflicts`` run must stall.
+     - crossbar model check; the stall assertions (Top-level testbench, Stall assertions)
