@@ -8,6 +8,10 @@ package stall_checks_pkg;
   localparam int GROUP_BANKS = 4;
   localparam int RESET_QUIET_CYCLES = 8;
 
+  // 19 stall gates, 480 in the tiles, 15 load gates of the frozen domain, 12 return registers and
+  // 84 queue entries; a gate missed by its name must fail the run, not pass unchecked
+  localparam int WATCHED_GATES = 610;
+
   // clock gate roles
   localparam int ROLE_NONE = 0;
   localparam int ROLE_STALL_GATE = 1;
@@ -17,7 +21,7 @@ package stall_checks_pkg;
   localparam int ROLE_QUEUE_WRITE = 5;
 
   // One copy of the state serves every bound checker. Its functions are static class methods
-  // because Verilator would otherwise inline them into each of the thousand clock gates.
+  // because the simulator would otherwise inline them into each of the clock gate cells.
   class monitor;
 
     static longint cycle;
@@ -166,6 +170,10 @@ package stall_checks_pkg;
       int spares;
 
       if (!reset_n || test_enable) rest();
+
+      if (cycle == 0 && gate_place.size() != WATCHED_GATES)
+        fail("stall-gate", top_place, $sformatf("%0d clock gates found by name, %0d expected", gate_place.size(),
+                                                WATCHED_GATES));
 
       if (checking()) begin
         if (stall_reports != stall_registers)
