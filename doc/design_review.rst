@@ -169,3 +169,68 @@ These came from the first synthesis and placement, and change the plan's figures
      - None in the design. Assertions bound into the RTL check the flags, D, every S, every gate of the
        frozen domain and the queue pushes cycle by cycle, and the ``conflicts`` run must stall.
      - crossbar model check; the stall assertions (Top-level testbench, Stall assertions)
+
+Findings from closure
+---------------------
+
+These came from a reading of the signed-off layouts and their records at 3743363.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - C1
+     - The stall must freeze every tile pipeline by cycle n+3, but the bench checked only data and
+       handshakes, so a stall decision that never stalls passed it, and eleven mutants survived.
+     - serious
+     - None in the design. A checker bound into the RTL follows the stall cycle by cycle in all twelve
+       tiles and the top's frozen domain: flags in n, D in n+1, all 21 stall registers in n+2, no edge
+       through any of the 610 gates of the frozen domain in n+3, the same on release, and one queue
+       write for each T register loaded. The design specification now states that tile-issued
+       requests stop by n+3 while queued writes drain. Two survivors were killed (the decision's OR
+       stuck at 0, a spare return-queue enable), and nine stay listed with their reasons.
+     - the stall assertions and their seven bad inputs (``bench-bad``); sign-off's extra bench
+   * - C2
+     - Every top chain runs through three tile chains, and the crossings at the twelve tile edges, with
+       the ``scan_en`` and ``test_mode`` trees, were timed only against the tile's Liberty view.
+     - serious
+     - Flat timing runs the shift mode too, at SS and FF, with a table of the worst crossing of each
+       tile instance. The tightest is scan-in hold in ``g_tile[6]`` at FF, +19.7 ps. The tile's view
+       gives 1.5 to 37.3 ps more slack than the flat hierarchy at the scan inputs, so sign-off's
+       shift-mode hold at the top is optimistic there.
+     - ``checks-timing`` in both modes, and its bad input in shift mode
+   * - C3
+     - The four-state reset simulation ran on the synthesized netlists.
+     - minor
+     - It runs on the netlists written from the routed databases of both levels, with their chain
+       order, hold buffers and repeaters.
+     - ``checks-reset-x`` (runs ``routed-x`` and ``routed-random-1`` to 3)
+   * - C4
+     - Flat timing and sign-off differed by 11 ps on one bank path (+7.1 and +18.1 ps at SS).
+     - serious
+     - The cause is the parasitics: the flow's extraction gives 3 to 13% more wire capacitance on
+       that path than sign-off's. With sign-off's extraction the flat hierarchy gives +18.1 ps, so
+       the block figure is not optimistic. No design change.
+     - the record of flat timing against sign-off; ``checks-path``
+   * - C5
+     - Figures that rest on the bank's typical-only view, its power estimate or its black-box layout
+       were not marked.
+     - minor
+     - The README and the run records mark them as estimates.
+     - the README's table; the sign-off records
+   * - C6
+     - The plan gave the first placement's tile and a 436.5 um top.
+     - minor
+     - Every floorplan number is taken from the frozen layouts of 5daa153, beside the rule that sized
+       it.
+     - ``scripts/measure_layout.py`` and its output
+   * - C7
+     - The CI script named the build's tools.
+     - minor
+     - The check that they are installed lies in ``tools/installed.sh``.
+     - ``.ci/run``
+   * - C8
+     - ``make signoff`` had not run as one target.
+     - serious
+     - It runs every step, records each step's time and verdict, and was run from a fresh clone.
+     - the runs from a fresh clone (``runs/make-signoff.rst``)
