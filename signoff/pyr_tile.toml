@@ -54,3 +54,9 @@ reason = "bit 7 of the command is reserved and bit 6 of a beat (start of a super
 top = "chancel_pyr_tb"
 files = ["rtl/pyr_pkg.sv", "rtl/lib/*.sv", "rtl/tile/*.sv", "rtl/top/*.sv", "tb/chancel_pyr_tb.sv", "tb/stall_checks.sv"]
 plusargs = ["+test=conflicts", "+test=extremes", "+test=interleave"]
+
+# the tile alone, with read data held back across pass ends and aborts
+[[extra_bench]]
+top = "pyr_tile_tb"
+files = ["rtl/pyr_pkg.sv", "rtl/lib/pyr_icg.sv", "rtl/tile/*.sv", "tb/pyr_tile_tb.sv"]
+plusargs = ["+test=late_reads"]
