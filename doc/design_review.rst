@@ -187,9 +187,12 @@ These came from a reading of the signed-off layouts and their records at 3743363
        tiles and the top's frozen domain: flags in n, D in n+1, all 21 stall registers in n+2, no edge
        through any of the 610 gates of the frozen domain in n+3, the same on release, and one queue
        write for each T register loaded. The design specification now states that tile-issued
-       requests stop by n+3 while queued writes drain. Two survivors were killed (the decision's OR
-       stuck at 0, a spare return-queue enable), and nine stay listed with their reasons.
-     - the stall assertions and their seven bad inputs (``bench-bad``); sign-off's extra bench
+       requests stop by n+3 while queued writes drain. The assertions killed two of the top's
+       survivors (the decision's OR stuck at 0, a spare return-queue enable), and a tile-level bench
+       with late read data and aborts killed two of the tile's (the fine-word limit, the count of
+       stale reads). Six top survivors and one tile survivor stay listed with their reasons.
+     - the stall assertions and the tile bench, with their nine bad inputs (``bench-bad``); sign-off's
+       extra benches
    * - C2
      - Every top chain runs through three tile chains, and the crossings at the twelve tile edges, with
        the ``scan_en`` and ``test_mode`` trees, were timed only against the tile's Liberty view.
