@@ -151,12 +151,16 @@ corners. The worst of each group over the twelve tiles:
    * - stall register into the tile
      - +179.2 ps (``g_tile[5]``), +289.2 ps (``g_tile[2]``)
      - +500.7 ps (``g_tile[8]``), +142.9 ps (``g_tile[2]``)
-   * - stall copies to the tile's clock gates
+   * - each tile's own stall register to the tile's clock gates (first labelled as the stall copies)
      - +369.6 ps, +235.4 ps
      - +641.8 ps, +131.7 ps
    * - broadcast root into the tile
      - +134.7 ps (``g_tile[8]``), +176.3 ps (``g_tile[0]``)
      - +448.7 ps (``g_tile[8]``), +76.1 ps (``g_tile[2]``)
+
+The row of clock gates timed each tile's stall register to the gates inside the same tile. The top's
+copies of the stall register to its own gates facing each tile were timed later, at +169.9 ps SS
+setup and +68.9 ps FF hold (``runs/flat-timing.rst``).
 
 Flat timing and sign-off find the same worst paths at the top: setup into bank 1 of group 1 at SS
 (+7.1 ps flat, +18.1 ps in sign-off with the tile's timing views; the difference is the parasitics,
