@@ -8,7 +8,9 @@ requests, read data, commands and ``done`` through the passes, one message step 
 any message that its receiver does not expect as an error. The cycle model follows the stall
 mechanism of the design specification (section Stall) edge by edge. The models are in
 ``model/murphi`` and run outside CI with ``make -f model/murphi/model.mk model``, which needs the
-Debian package ``rumur``. Each run uses four threads and is cut at five minutes.
+Debian package ``rumur``. Each run is cut at five minutes. A run that must pass uses four threads.
+A run that must fail searches on one thread, because with several the first violation found depends
+on their timing, and where two faults are reachable the run could report the other one.
 
 Message model
 -------------

@@ -10,6 +10,11 @@ shift 3
 
 out=${MODEL_OUT:-/var/cache/chancel-pyr/murphi}
 threads=${MODEL_THREADS:-4}
+# A run that must fail searches on one thread, since with several the first violation found
+# depends on their timing, and a model with two reachable faults may then report the other.
+if [ "$expect" != pass ]; then
+  threads=1
+fi
 limit=${MODEL_TIMEOUT:-300}
 cflags=${MODEL_CFLAGS:--std=c11 -O2 -mcx16}
 mkdir -p "$out"
