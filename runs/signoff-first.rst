@@ -6,8 +6,9 @@ Both levels were rebuilt from a clean build folder by ``make handoff`` on 8 thre
 project's own checks and the flat timing of the hierarchy ran on the same layouts. Both levels were
 then run once more with the release bars (``--release``), on the same layouts at commit 7f8eaba, and
 passed with every recorded figure within its bound (``SIGNOFF PASS pyr_tile: 27 passed``,
-``SIGNOFF PASS chancel_pyr: 30 passed``). The console output of these last runs is kept beside this
-record as ``signoff-pyr_tile.txt`` and ``signoff-chancel_pyr.txt``.
+``SIGNOFF PASS chancel_pyr: 30 passed``). The console excerpts beside this record,
+``signoff-pyr_tile.txt`` and ``signoff-chancel_pyr.txt``, now hold the release runs at 7e5ef66
+(``make-signoff.rst``).
 
 Tile
 ----
