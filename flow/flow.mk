@@ -57,7 +57,7 @@ $(FLOW_BUILD)/$1/$3: $(FLOW_BUILD)/$1/stamps/$2.sha
 	$$(call flow_run,$1,$2)
 endef
 
-FLOW_FLOORPLAN_INPUTS_pyr_tile :=
+FLOW_FLOORPLAN_INPUTS_pyr_tile := flow/pyr_tile/pins.tcl
 FLOW_FLOORPLAN_INPUTS_chancel_pyr = $(FLOW_TILE_VIEWS)
 
 # each stage reads the database of the one before

@@ -10,13 +10,16 @@ set macro_libs {}
 # die edges beyond the rows
 set core_margin 0.540
 
+# outline of release 1.0 (63.666 x 101.520 um), which the first plan sized at 58% utilization
+set frozen_sites 1159
+set frozen_rows 372
+set plan_utilization_ceiling 0.62
+
 # routing stays on M1-M5 so the top crosses on M6 and M7
 set signal_layers M2-M5
 set clock_layers M4-M5
 
 # ports on the south and west edges, from the south-west corner, on no more than pin_reach of either
-set pin_min_span 20.0
-set pin_slack 1.2
 set pin_reach 0.75
 
 # scan
