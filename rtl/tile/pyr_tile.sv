@@ -87,14 +87,31 @@ module pyr_tile
     end
   end
 
+  // The payloads load only with their valid, since nothing reads them otherwise, and the
+  // tables only when they change, so that these registers take the clock in few cycles.
   always_ff @(posedge tile_clk) begin
-    cmd_q <= bc_cmd;
-    gain_q <= bc_gain;
-    weights_q <= bc_weights;
-    shift_q <= bc_shift;
-    halo_index_q <= bc_halo_index;
-    halo_data_q <= bc_halo_data;
-    beat_data_q <= bc_beat_data;
+    if (bc_cmd_valid) begin
+      cmd_q <= bc_cmd;
+      gain_q <= bc_gain;
+    end
+    if (bc_halo_valid) begin
+      halo_index_q <= bc_halo_index;
+      halo_data_q <= bc_halo_data;
+    end
+    if (bc_beat_valid) begin
+      beat_data_q <= bc_beat_data;
+    end
+  end
+
+  // loaded in reset too, so that the tables never keep an unknown value
+  logic tables_change;
+  assign tables_change = !reset_n || bc_weights != weights_q || bc_shift != shift_q;
+
+  always_ff @(posedge tile_clk) begin
+    if (tables_change) begin
+      weights_q <= bc_weights;
+      shift_q <= bc_shift;
+    end
   end
 
   // decode unit
