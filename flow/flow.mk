@@ -60,16 +60,20 @@ endef
 FLOW_FLOORPLAN_INPUTS_pyr_tile := flow/pyr_tile/pins.tcl
 FLOW_FLOORPLAN_INPUTS_chancel_pyr = $(FLOW_TILE_VIEWS)
 
+# the top's stages time against the tile's views, which can change while its outline does not
+FLOW_STAGE_INPUTS_pyr_tile :=
+FLOW_STAGE_INPUTS_chancel_pyr = $(FLOW_TILE_VIEWS)
+
 # each stage reads the database of the one before
 define flow_level
 $(call flow_stage,$1,floorplan,floorplan.odb,$(FLOW_BUILD)/$1/synth/$1.v $(FLOW_BUILD)/$1/synth/$1.sdc $(FLOW_FLOORPLAN_INPUTS_$1))
-$(call flow_stage,$1,pdn,pdn.odb,$(FLOW_BUILD)/$1/floorplan.odb)
-$(call flow_stage,$1,gplace,gplace.odb,$(FLOW_BUILD)/$1/pdn.odb)
-$(call flow_stage,$1,place,place.odb,$(FLOW_BUILD)/$1/gplace.odb)
-$(call flow_stage,$1,clock,clock.odb,$(FLOW_BUILD)/$1/place.odb)
-$(call flow_stage,$1,route,route.odb,$(FLOW_BUILD)/$1/clock.odb)
-$(call flow_stage,$1,eco,eco.odb,$(FLOW_BUILD)/$1/route.odb)
-$(call flow_stage,$1,finish,final/$1.odb,$(FLOW_BUILD)/$1/eco.odb)
+$(call flow_stage,$1,pdn,pdn.odb,$(FLOW_BUILD)/$1/floorplan.odb $(FLOW_STAGE_INPUTS_$1))
+$(call flow_stage,$1,gplace,gplace.odb,$(FLOW_BUILD)/$1/pdn.odb $(FLOW_STAGE_INPUTS_$1))
+$(call flow_stage,$1,place,place.odb,$(FLOW_BUILD)/$1/gplace.odb $(FLOW_STAGE_INPUTS_$1))
+$(call flow_stage,$1,clock,clock.odb,$(FLOW_BUILD)/$1/place.odb $(FLOW_STAGE_INPUTS_$1))
+$(call flow_stage,$1,route,route.odb,$(FLOW_BUILD)/$1/clock.odb $(FLOW_STAGE_INPUTS_$1))
+$(call flow_stage,$1,eco,eco.odb,$(FLOW_BUILD)/$1/route.odb $(FLOW_STAGE_INPUTS_$1))
+$(call flow_stage,$1,finish,final/$1.odb,$(FLOW_BUILD)/$1/eco.odb $(FLOW_STAGE_INPUTS_$1))
 
 $(FLOW_BUILD)/$1/stamps/gds.sha: $(FLOW_BUILD)/$1/final/$1.odb $(FLOW_GDS_INPUTS_$1) FORCE
 	$$(call content_stamp,flow/lib/gds.py $(FLOW_BUILD)/$1/final/$1.def $(FLOW_GDS_INPUTS_$1),$(FLOW_LEFS) $(FLOW_GDS))
