@@ -87,12 +87,14 @@ module pyr_tile
     end
   end
 
-  // The payloads load only with their valid, since nothing reads them otherwise, and the
-  // tables only when they change, so that these registers take the clock in few cycles.
+  // Each payload loads only with its valid, since nothing reads it otherwise, so these registers
+  // take few clock edges. The top loads gain, table and shift with the command.
   always_ff @(posedge tile_clk) begin
     if (bc_cmd_valid) begin
       cmd_q <= bc_cmd;
       gain_q <= bc_gain;
+      weights_q <= bc_weights;
+      shift_q <= bc_shift;
     end
     if (bc_halo_valid) begin
       halo_index_q <= bc_halo_index;
@@ -100,17 +102,6 @@ module pyr_tile
     end
     if (bc_beat_valid) begin
       beat_data_q <= bc_beat_data;
-    end
-  end
-
-  // loaded in reset too, so that the tables never keep an unknown value
-  logic tables_change;
-  assign tables_change = !reset_n || bc_weights != weights_q || bc_shift != shift_q;
-
-  always_ff @(posedge tile_clk) begin
-    if (tables_change) begin
-      weights_q <= bc_weights;
-      shift_q <= bc_shift;
     end
   end
 
@@ -155,6 +146,8 @@ module pyr_tile
   logic [2:0] step_group;
   logic [1:0] ring;
   logic setup_load;
+  logic expand_run;
+  logic [2:0] expand_advance;
   logic [1:0] setup_level;
   logic [5:0] setup_row;
   logic [1:0] setup_word;
@@ -195,6 +188,8 @@ module pyr_tile
     .step_group(step_group),
     .ring(ring),
     .setup_load(setup_load),
+    .expand_run(expand_run),
+    .expand_advance(expand_advance),
     .setup_level(setup_level),
     .setup_row(setup_row),
     .setup_word(setup_word),
@@ -264,6 +259,8 @@ module pyr_tile
     .step_group(step_group),
     .ring(ring),
     .setup_load(setup_load),
+    .run(expand_run),
+    .advance(expand_advance),
     .setup_level(setup_level),
     .setup_row(setup_row),
     .setup_word(setup_word),

@@ -31,6 +31,8 @@ module pyr_tile_control
   output logic [2:0] step_group,
   output logic [1:0] ring,
   output logic setup_load,
+  output logic expand_run,
+  output logic [2:0] expand_advance,
   output logic [1:0] setup_level,
   output logic [5:0] setup_row,
   output logic [1:0] setup_word,
@@ -275,6 +277,10 @@ module pyr_tile_control
   logic e_complete;
 
   assign e_complete = expanding && tag_valid[STAGES-1] && tag_group[STAGES-1] == 3'(WORD_STEPS - 1);
+
+  // the expand pipeline's first stage takes every edge of a pass, the later ones only a step's
+  assign expand_run = expanding;
+  assign expand_advance = {tag_valid[2], tag_valid[1], tag_valid[0]};
 
   // horizontal outputs of the step one cycle back
   function automatic int step_width(input int g);

@@ -11,6 +11,8 @@ module pyr_tile_expand
   input  logic [2:0] step_group,
   input  logic [1:0] ring,
   input  logic setup_load,
+  input  logic run,
+  input  logic [2:0] advance,
   input  logic [1:0] setup_level,
   input  logic [5:0] setup_row,
   input  logic [1:0] setup_word,
@@ -160,10 +162,12 @@ module pyr_tile_expand
     end
 
     always_ff @(posedge clk) begin
-      if (step_row[0]) begin
-        upsampled[u] <= between(coarse[1], coarse[2]);
-      end else begin
-        upsampled[u] <= center(coarse[0], coarse[1], coarse[2]);
+      if (run) begin
+        if (step_row[0]) begin
+          upsampled[u] <= between(coarse[1], coarse[2]);
+        end else begin
+          upsampled[u] <= center(coarse[0], coarse[1], coarse[2]);
+        end
       end
     end
   end
@@ -173,7 +177,9 @@ module pyr_tile_expand
   logic signed [PIXEL_BITS-1:0] acc_q [LANES];
 
   always_ff @(posedge clk) begin
-    odd_parity <= odd_start;
+    if (run) begin
+      odd_parity <= odd_start;
+    end
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_fine
@@ -188,8 +194,10 @@ module pyr_tile_expand
     end
 
     always_ff @(posedge clk) begin
-      fine_q[l] <= fine_slot[{ring, position}*PIXEL_BITS +: PIXEL_BITS];
-      acc_q[l] <= acc_slot[{ring, position}*PIXEL_BITS +: PIXEL_BITS];
+      if (run) begin
+        fine_q[l] <= fine_slot[{ring, position}*PIXEL_BITS +: PIXEL_BITS];
+        acc_q[l] <= acc_slot[{ring, position}*PIXEL_BITS +: PIXEL_BITS];
+      end
     end
   end
 
@@ -213,12 +221,14 @@ module pyr_tile_expand
     end
 
     always_ff @(posedge clk) begin
-      if (recon) begin
-        result_q[l] <= sat16(18'(fine_q[l]) + 18'(expanded));
-      end else begin
-        result_q[l] <= sat16(18'(fine_q[l]) - 18'(expanded));
+      if (advance[0]) begin
+        if (recon) begin
+          result_q[l] <= sat16(18'(fine_q[l]) + 18'(expanded));
+        end else begin
+          result_q[l] <= sat16(18'(fine_q[l]) - 18'(expanded));
+        end
+        acc2_q[l] <= acc_q[l];
       end
-      acc2_q[l] <= acc_q[l];
     end
   end
 
@@ -249,20 +259,24 @@ module pyr_tile_expand
     // without an accumulator stream the slot 4 words are stale or unset,
     // so the weight is forced to zero as well as the difference
     always_ff @(posedge clk) begin
-      if (accumulate) begin
-        weight_q <= weights[index*WEIGHT_BITS +: WEIGHT_BITS];
-        difference_q <= difference;
-        base_q <= acc2_q[l];
-      end else begin
-        weight_q <= '0;
-        difference_q <= '0;
-        base_q <= result_q[l];
+      if (advance[1]) begin
+        if (accumulate) begin
+          weight_q <= weights[index*WEIGHT_BITS +: WEIGHT_BITS];
+          difference_q <= difference;
+          base_q <= acc2_q[l];
+        end else begin
+          weight_q <= '0;
+          difference_q <= '0;
+          base_q <= result_q[l];
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      product_q <= $signed({1'b0, weight_q}) * difference_q;
-      base4_q <= base_q;
+      if (advance[2]) begin
+        product_q <= $signed({1'b0, weight_q}) * difference_q;
+        base4_q <= base_q;
+      end
     end
 
     always_comb begin
