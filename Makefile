@@ -220,3 +220,20 @@ signoff:
 	cat $$steps; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# power and cell record of a built release, from sign-off's power tables and the layout's DEFs
+# The run must be named on the command line, since the record states where its figures come from.
+POWER_BUILD ?= $(BUILD)
+POWER_SIGNOFF ?= $(POWER_BUILD)/signoff
+POWER_LEFS ?= $(FLOW_LEFS) $(POWER_BUILD)/pyr_tile/final/pyr_tile.lef
+POWER_RECORD ?= $(BUILD)/power-record.rst
+POWER_RELEASE ?=
+POWER_RUN ?=
+
+.PHONY: power-record
+
+power-record:
+	@test -n "$(POWER_RELEASE)" -a -n "$(POWER_RUN)" || \
+	  { echo "power-record: give POWER_RELEASE and POWER_RUN, the run the build comes from"; exit 1; }
+	python3 scripts/power_record.py --build $(POWER_BUILD) --signoff $(POWER_SIGNOFF) --lef $(POWER_LEFS) \
+	  --release "$(POWER_RELEASE)" --run "$(POWER_RUN)" --output $(POWER_RECORD)
