@@ -11,7 +11,7 @@ FLOW_CORNERS := SS TT FF
 FLOW_HANDOFF_CORNERS := ss tt ff
 FLOW_MODES := func shift
 FLOW_KIT := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-FLOW_LIB := $(filter-out flow/lib/image.tcl,$(wildcard flow/lib/*.tcl))
+FLOW_LIB := $(filter-out flow/lib/image.tcl flow/lib/arrivals.tcl,$(wildcard flow/lib/*.tcl))
 OPENROAD ?= openroad
 CONVERT ?= convert
 PYTHON ?= python3
@@ -101,7 +101,8 @@ $1-finish: $(FLOW_BUILD)/$1/final/$1.odb
 $1-gds: $(FLOW_BUILD)/$1/final/$1.gds
 $1-views: $(FLOW_VIEWS_$1)
 $1-spef: $(foreach corner,$(FLOW_HANDOFF_CORNERS),$(FLOW_BUILD)/$1/final/$1_$(corner).spef)
-$1-sdc: $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/$1/final/$1.$(mode).sdc)
+$1-sdc: $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/$1/final/$1.$(mode).sdc \
+  $(foreach corner,$(FLOW_HANDOFF_CORNERS),$(FLOW_BUILD)/$1/final/$1_$(corner).$(mode).sdc))
 $1-handoff: $(FLOW_BUILD)/$1/final/MANIFEST
 
 $1-check: $(FLOW_BUILD)/$1/place.odb
@@ -130,6 +131,31 @@ $(FLOW_BUILD)/$1/final/$1.$2.sdc: constraints/$1.$2.sdc $(FLOW_BUILD)/$1/final/$
 endef
 $(foreach level,$(FLOW_LEVELS),$(foreach mode,$(FLOW_MODES),$(eval $(call flow_sdc,$(level),$(mode)))))
 
+# The chip cannot run sign-off's helper, which finds the clock arrival that the port budgets count
+# from, so each corner's constraints carry that arrival as figures of the routed level. They are
+# measured in OpenROAD, one mode and corner a session, and come again only when an input changes.
+flow_upper = $(subst s,S,$(subst t,T,$(subst f,F,$1)))
+
+# $(call flow_handoff_sdc,LEVEL,MODE,CORNER)
+define flow_handoff_sdc
+$(FLOW_BUILD)/$1/stamps/arrivals_$2_$3.sha: $(FLOW_BUILD)/$1/final/$1.odb $(FLOW_BUILD)/$1/final/$1_$3.spef \
+  $(FLOW_FLOORPLAN_INPUTS_$1) FORCE
+	$$(call content_stamp,flow/lib/arrivals.tcl flow/lib/kit.tcl flow/$1/setup.tcl constraints/$1.$2.sdc \
+	  $(FLOW_BUILD)/$1/final/$1.v $(FLOW_BUILD)/$1/final/$1_$3.spef $(FLOW_FLOORPLAN_INPUTS_$1),$2 $3)
+
+$(FLOW_BUILD)/$1/arrivals/$2_$3.tsv: $(FLOW_BUILD)/$1/stamps/arrivals_$2_$3.sha
+	@mkdir -p $$(@D) $(FLOW_BUILD)/$1/logs
+	@echo "layout $1 clock arrivals, $2 $3"
+	@$(flow_env) FLOW_LEVEL=$1 FLOW_MODE=$2 FLOW_CORNER=$(call flow_upper,$3) FLOW_ARRIVALS=$$@ \
+	  $(OPENROAD) -no_init -no_splash -exit flow/lib/arrivals.tcl > $(FLOW_BUILD)/$1/logs/arrivals_$2_$3.log 2>&1 || \
+	  { tail -n 20 $(FLOW_BUILD)/$1/logs/arrivals_$2_$3.log; rm -f $$@; exit 1; }
+
+$(FLOW_BUILD)/$1/final/$1_$3.$2.sdc: $(FLOW_BUILD)/$1/arrivals/$2_$3.tsv constraints/$1.$2.sdc flow/lib/handoff_sdc.py
+	@$(PYTHON) flow/lib/handoff_sdc.py --sdc constraints/$1.$2.sdc --arrivals $$< --level $1 --corner $3 --out $$@
+endef
+$(foreach level,$(FLOW_LEVELS),$(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_HANDOFF_CORNERS), \
+  $(eval $(call flow_handoff_sdc,$(level),$(mode),$(corner))))))
+
 # The kit's extraction rules hold one RC corner, so each corner's SPEF is a copy of the finish
 # stage's extraction, named as the chip's flow looks for it.
 define flow_spef
@@ -143,7 +169,8 @@ flow_handoff = $(FLOW_BUILD)/$1/final/$1.gds:$1-gds \
   $(foreach file,$(FLOW_VIEWS_$1),$(file):$1-views) \
   $(FLOW_BUILD)/$1/final/$1.v:$1-finish \
   $(foreach corner,$(FLOW_HANDOFF_CORNERS),$(FLOW_BUILD)/$1/final/$1_$(corner).spef:$1-spef) \
-  $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/$1/final/$1.$(mode).sdc:$1-sdc)
+  $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/$1/final/$1.$(mode).sdc:$1-sdc) \
+  $(foreach corner,$(FLOW_HANDOFF_CORNERS),$(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/$1/final/$1_$(corner).$(mode).sdc:$1-sdc))
 
 # the manifest is rewritten only when a line of it changes
 define flow_manifest
