@@ -371,10 +371,75 @@ checks-lef-notch-bad:
 	  echo "BAD-INPUT PASS the notch check failed the bloated abstract"; \
 	else echo "BAD-INPUT FAIL the notch check failed the bloated abstract for another reason"; exit 1; fi
 
+# hand-off constraints against the project's own: the worst setup and hold slack of every port of
+# the routed level, read once with each, at every corner and mode
+HANDOFF_PROGRAM ?= openroad
+HANDOFF_BUILD ?= $(CHECKS_BUILD)
+HANDOFF_SDC_DIR ?=
+HANDOFF_TOLERANCE ?= 0.1
+HANDOFF_CASES ?= $(foreach level,pyr_tile chancel_pyr,$(foreach mode,func shift,$(foreach corner,ss tt ff,$(level)-$(mode)-$(corner))))
+handoff_upper = $(subst s,S,$(subst t,T,$(subst f,F,$1)))
+HANDOFF_LEFS_pyr_tile := $(TECH_LEF) $(KIT_LEFS)
+HANDOFF_LEFS_chancel_pyr := $(TECH_LEF) $(KIT_LEFS) $(HANDOFF_BUILD)/pyr_tile/final/pyr_tile.lef
+handoff_libs = $(call checks_libs,$(call handoff_upper,$2)) \
+  $(if $(filter chancel_pyr,$1),$(HANDOFF_BUILD)/pyr_tile/final/pyr_tile_$2.lib)
+
+HANDOFF_THREADS ?= 2
+
+# $(call handoff_session,LEVEL,CORNER,SDC,HELPER,TABLE)
+handoff_session = CHECKS_LEVEL=$1 CHECKS_LEFS="$(HANDOFF_LEFS_$1)" CHECKS_LIBS="$(call handoff_libs,$1,$2)" \
+  CHECKS_NETLIST=$(HANDOFF_BUILD)/$1/final/$1.v CHECKS_SPEF=$(HANDOFF_BUILD)/$1/final/$1_$2.spef \
+  CHECKS_SDC=$3 CHECKS_HELPER=$4 CHECKS_OUT=$5 \
+  $(HANDOFF_PROGRAM) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/checks/port_slack.tcl > $5.log 2>&1
+
+# $(call handoff_case,CASE,LEVEL,MODE,CORNER): both sessions side by side, and a session that
+# fails leaves no table, so that its case fails
+define handoff_case
+	@mkdir -p $(CHECKS_DIR)/handoff_sdc
+	@rm -f $(CHECKS_DIR)/handoff_sdc/$1.handoff.tsv $(CHECKS_DIR)/handoff_sdc/$1.project.tsv
+	@test -f $(or $(HANDOFF_SDC_DIR),$(HANDOFF_BUILD)/$2/final)/$2_$4.$3.sdc || \
+	  { echo "handoff-sdc: no hand-off constraints $2_$4.$3.sdc"; exit 1; }
+	@$(call handoff_session,$2,$4,$(or $(HANDOFF_SDC_DIR),$(HANDOFF_BUILD)/$2/final)/$2_$4.$3.sdc,0,$(CHECKS_DIR)/handoff_sdc/$1.handoff.tsv) & \
+	$(call handoff_session,$2,$4,constraints/$2.$3.sdc,1,$(CHECKS_DIR)/handoff_sdc/$1.project.tsv); \
+	wait; grep -h 'port-slack: FAIL' $(CHECKS_DIR)/handoff_sdc/$1.*.tsv.log || true
+endef
+
+.PHONY: checks-handoff-sdc checks-handoff-sdc-bad $(addprefix handoff-sdc-,$(HANDOFF_CASES))
+
+$(addprefix handoff-sdc-,$(HANDOFF_CASES)): handoff-sdc-%:
+	$(call handoff_case,$*,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(word 3,$(subst -, ,$*)))
+
+checks-handoff-sdc:
+	@for case in $(HANDOFF_CASES); do \
+	  $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-sdc-$$case; \
+	done; \
+	$(PYTHON) scripts/checks/handoff_sdc.py --dir $(CHECKS_DIR)/handoff_sdc --tolerance $(HANDOFF_TOLERANCE) \
+	  $(HANDOFF_CASES) > $(CHECKS_DIR)/handoff_sdc/compare.log; \
+	status=$$?; cat $(CHECKS_DIR)/handoff_sdc/compare.log; exit $$status
+
+# the bad input: the tile's slow-corner functional constraints with one arrival figure 0.5 ps off
+HANDOFF_BAD_CASE := pyr_tile-func-ss
+checks-handoff-sdc-bad:
+	@mkdir -p $(CHECKS_DIR)/handoff_sdc_bad
+	@test -f $(HANDOFF_BUILD)/pyr_tile/final/pyr_tile_ss.func.sdc || \
+	  { echo "BAD-INPUT FAIL no hand-off constraints of pyr_tile to alter"; exit 1; }
+	@$(PYTHON) tests/checks/shift_arrival.py --by 0.5 $(HANDOFF_BUILD)/pyr_tile/final/pyr_tile_ss.func.sdc \
+	  $(CHECKS_DIR)/handoff_sdc_bad/pyr_tile_ss.func.sdc
+	@if $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-handoff-sdc \
+	    HANDOFF_CASES=$(HANDOFF_BAD_CASE) HANDOFF_SDC_DIR=$(CHECKS_DIR)/handoff_sdc_bad \
+	    CHECKS_DIR=$(CHECKS_DIR)/handoff_sdc_bad > $(CHECKS_DIR)/handoff_sdc_bad/run.log 2>&1; then \
+	  tail -1 $(CHECKS_DIR)/handoff_sdc_bad/run.log; \
+	  echo "BAD-INPUT FAIL the hand-off constraints check passed an arrival figure 0.5 ps off"; exit 1; \
+	fi; \
+	grep -h '^HANDOFF-SDC' $(CHECKS_DIR)/handoff_sdc_bad/run.log; \
+	if grep -q '^HANDOFF-SDC FAIL .* ps apart' $(CHECKS_DIR)/handoff_sdc_bad/run.log; then \
+	  echo "BAD-INPUT PASS the hand-off constraints check failed an arrival figure 0.5 ps off"; \
+	else echo "BAD-INPUT FAIL the hand-off constraints check failed the altered figure for another reason"; exit 1; fi
+
 CHECKS := checks-reset-x checks-slvt checks-scan checks-timing checks-utilization checks-channels \
-  checks-lef-notch
+  checks-lef-notch checks-handoff-sdc
 CHECKS_BAD := checks-reset-x-bad checks-slvt-bad checks-scan-bad checks-timing-bad checks-floorplan-bad \
-  checks-lef-notch-bad
+  checks-lef-notch-bad checks-handoff-sdc-bad
 
 # every check runs, and any failure fails the whole
 checks:
