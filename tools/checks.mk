@@ -384,7 +384,9 @@ HANDOFF_LEFS_chancel_pyr := $(TECH_LEF) $(KIT_LEFS) $(HANDOFF_BUILD)/pyr_tile/fi
 handoff_libs = $(call checks_libs,$(call handoff_upper,$2)) \
   $(if $(filter chancel_pyr,$1),$(HANDOFF_BUILD)/pyr_tile/final/pyr_tile_$2.lib)
 
-HANDOFF_THREADS ?= 2
+# two cases at once, each with its two sessions, one thread each: the helper's search is serial
+HANDOFF_JOBS ?= 2
+HANDOFF_THREADS ?= 1
 
 # $(call handoff_session,LEVEL,CORNER,SDC,HELPER,TABLE)
 handoff_session = CHECKS_LEVEL=$1 CHECKS_LEFS="$(HANDOFF_LEFS_$1)" CHECKS_LIBS="$(call handoff_libs,$1,$2)" \
@@ -410,9 +412,8 @@ $(addprefix handoff-sdc-,$(HANDOFF_CASES)): handoff-sdc-%:
 	$(call handoff_case,$*,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(word 3,$(subst -, ,$*)))
 
 checks-handoff-sdc:
-	@for case in $(HANDOFF_CASES); do \
-	  $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-sdc-$$case; \
-	done; \
+	@$(MAKE) -s --no-print-directory -j $(HANDOFF_JOBS) -f $(firstword $(MAKEFILE_LIST)) \
+	  $(addprefix handoff-sdc-,$(HANDOFF_CASES)); \
 	$(PYTHON) scripts/checks/handoff_sdc.py --dir $(CHECKS_DIR)/handoff_sdc --tolerance $(HANDOFF_TOLERANCE) \
 	  $(HANDOFF_CASES) > $(CHECKS_DIR)/handoff_sdc/compare.log; \
 	status=$$?; cat $(CHECKS_DIR)/handoff_sdc/compare.log; exit $$status
