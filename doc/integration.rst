@@ -30,8 +30,11 @@ Files
      - the netlist, with the tiles and banks as instances and without tap, fill and decap cells
    * - ``chancel_pyr.spef``
      - the extracted parasitics of the top, one set of RC rules for every corner
+   * - ``chancel_pyr_ss.func.sdc``, ``_ss.shift.sdc``, and the same for ``_tt`` and ``_ff``
+     - the constraints of the two modes at each corner, with the port budgets as figures of the
+       routed block at that corner
    * - ``chancel_pyr.func.sdc``, ``chancel_pyr.shift.sdc``
-     - the constraints of the two modes, copies of ``constraints/``
+     - the constraints of the two modes as signed off, copies of ``constraints/``
 
 The timing views are written without on-chip variation derates and without input driving cells, so
 the chip applies its own. Paths that start and end inside the block, those through the banks
@@ -292,8 +295,18 @@ Clocks. Every minimum is 0, so data at a pin must not change before that arrival
 The resets have no port budget. Each is bounded by a maximum delay from its pin of one period of its
 own clock in functional mode (943 ps for ``rst_n``, 5,000 ps for ``ring_rst_n``) and of 10,000 ps in
 shift mode, with no hold or removal check. Every number is derived in Constraints, sections Top port
-budgets and Resets and crossings. Both SDC files source the sign-off command's ``sdc.tcl`` for
-``at_mean_arrival``, which a chip that reads them needs too.
+budgets and Resets and crossings.
+
+The chip reads the constraints of the corner it times (``chancel_pyr_ss.func.sdc`` and so on). They
+need no helper. Each external delay there already holds the arrival of its clock at the register
+nearest the mean, measured on the routed block at that corner with the hand-off SPEF, and the file
+names that register and gives the arrival in a comment. An input delay adds the arrival and an
+output delay takes it off, the late arrival for the maximum and the early one for the minimum. The
+reset and crossing bounds ignore clock latency, so each has a bound of its own to the outputs, lower
+by the late arrival of the output's clock. The worst setup and hold slack of every port agrees with
+that of the copies of ``constraints/`` within 0.1 ps at every corner and in both modes
+(``make -f tools/checks.mk checks-handoff-sdc``). Those copies source the sign-off command's
+``sdc.tcl`` for ``at_mean_arrival``, and a chip cannot read them alone.
 
 Power
 -----

@@ -35,6 +35,10 @@ Hand-off files
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
      - ``<level>-sdc``
      - constraints of both modes
+   * - ``<level>_ss.func.sdc``, ``_ss.shift.sdc``, and the same for ``_tt`` and ``_ff``
+     - ``<level>-sdc``
+     - constraints of both modes at each corner without the helper, added later (run record
+       Hand-off constraints)
    * - ``MANIFEST``
      - ``<level>-handoff``
      - added by this change
