@@ -44,6 +44,8 @@ set_dont_touch [get_cells scan_en_tree_*]
 
 check_constraints
 
-global_placement -timing_driven -density $place_density
+# Timing-driven placement places only; its own repair of slew and load had added 35,620 buffers
+# (35% of the cell area) that later stages kept, and placement's repair buffers what needs it.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 save_stage gplace
