@@ -9,6 +9,17 @@ clock_tree_synthesis -buf_list $kit_clock_buffer -root_buf $kit_clock_buffer \
 attach_clock_pins $banks [expr {$macro_halo + 1.0}] [lindex $clock_corners 0] $bank_clock_choices
 report_cts -out_file [report_file clock_cts.rpt]
 
+# Each tile takes its clock a few buffers after the tree's leaf. The tree clocks the tile-side
+# registers about 50 ps (FF) after the tile's own flops, which cost 4,300 hold buffers on the tile
+# outputs at release 1.0, and the later clock gives the broadcast into the tiles that much more time.
+for {set index 0} {$index < $tiles} {incr index} {
+  set pin [get_pins g_tile\[$index\].u_tile/clk]
+  for {set stage 0} {$stage < $tile_clock_delay} {incr stage} {
+    insert_buffer -buffer_cell $tile_clock_delay_cell -load_pins $pin \
+      -buffer_name tile_clock_delay_${index}_$stage -net_name tile_clock_${index}_$stage
+  }
+}
+
 set chain_ports {}
 for {set chain 0} {$chain <= $scan_ring_chain} {incr chain} {
   lappend chain_ports scan_in\[$chain\] scan_out\[$chain\]

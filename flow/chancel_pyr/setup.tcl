@@ -73,6 +73,8 @@ set clock_max_skew 30
 set hold_margin 10
 set bank_clock_pin clk
 set bank_clock_choices 6
+set tile_clock_delay 2
+set tile_clock_delay_cell BUFx4f_ASAP7_75t_L
 set eco_rounds 2
 
 # margins of the repair on global routes: percent of each slew and load limit, and ps of setup
