@@ -139,10 +139,11 @@ module pyr_decode_bits
     end
   end
 
+  // the accumulator holds between steps and refills, so it takes the clock only for those
   always_ff @(posedge clk) begin
     if (restart) begin
       acc <= '0;
-    end else begin
+    end else if (go || feed) begin
       acc <= kept | fill;
     end
   end
