@@ -384,8 +384,8 @@ HANDOFF_LEFS_chancel_pyr := $(TECH_LEF) $(KIT_LEFS) $(HANDOFF_BUILD)/pyr_tile/fi
 handoff_libs = $(call checks_libs,$(call handoff_upper,$2)) \
   $(if $(filter chancel_pyr,$1),$(HANDOFF_BUILD)/pyr_tile/final/pyr_tile_$2.lib)
 
-# two cases at once, each with its two sessions, one thread each: the helper's search is serial
-HANDOFF_JOBS ?= 2
+# four cases at once, each with its two sessions, one thread each: the helper's search is serial
+HANDOFF_JOBS ?= 4
 HANDOFF_THREADS ?= 1
 
 # $(call handoff_session,LEVEL,CORNER,SDC,HELPER,TABLE)
