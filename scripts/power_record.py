@@ -218,6 +218,56 @@ def read_power(path):
     return rows
 
 
+ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+FULL_RATE = 0.95
+
+
+def read_activity(path):
+    toggles = {}
+    with open(need(path)) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not line.startswith("set "):
+                continue
+            match = ACTIVITY_LINE.match(line)
+            if not match:
+                fail(f"{path}:{number}: cannot read {line[:80]!r}")
+            try:
+                toggles[match.group(1).replace("\\", "")] = float(match.group(2))
+            except ValueError:
+                fail(f"{path}:{number}: cannot read {line[:80]!r}")
+    if "clk" not in toggles:
+        fail(f"{path}: no activity of the port clk")
+    return toggles
+
+
+def register_group(name):
+    name = re.sub(r"\[\d+\]", "[*]", name.split("$")[0])
+    return ".".join(name.split(".")[:4])
+
+
+def full_rate_flops(power, toggles):
+    """Flops whose clock pin toggles with the core clock on nearly every edge, by register group."""
+    clock = toggles["clk"]
+    groups = collections.defaultdict(lambda: [0, 0.0, 0.0])
+    total = [0, 0.0]
+    for name, row in power.items():
+        if not FLOP_CELL.match(row[0]):
+            continue
+        pin = toggles.get(f"{name}.CLK")
+        if pin is None:
+            fail(f"no activity for the clock pin of {name}")
+        if pin < FULL_RATE * clock:
+            continue
+        group = groups[register_group(name)]
+        group[0] += 1
+        group[1] += row[4]
+        group[2] += toggles.get(f"{name}.D", 0.0) / clock
+        total[0] += 1
+        total[1] += row[4]
+    return groups, total
+
+
 def read_report(path):
     with open(need(path)) as handle:
         report = json.load(handle)
@@ -729,6 +779,8 @@ def main():
     tile_power = read_power(args.signoff / TILE / "power" / "instances.tsv")
     top_figures, top_notes = read_report(args.signoff / TOP / "report.json")
     tile_figures, tile_notes = read_report(args.signoff / TILE / "report.json")
+    top_toggles = read_activity(args.signoff / TOP / "activity" / "activity.tcl")
+    tile_toggles = read_activity(args.signoff / TILE / "activity" / "activity.tcl")
 
     # layout
     for path in args.lef:
@@ -1067,6 +1119,25 @@ def main():
         lines.append(text)
     lines.append("")
 
+    lines += ["Flops on every clock edge", "-------------------------", ""]
+    lines.append(
+        "A flop whose clock pin toggles on at least 95% of the core clock's edges in the workload has no "
+        "clock gate in front of it, or one that is nearly always on. Its clock pin costs power whether its "
+        "data changes or not. The groups below are read from sign-off's activity, with the flop's power and "
+        "the share of edges at which its data input changes.")
+    lines.append("")
+    for level, power, toggles in ((TILE, tile_power, tile_toggles), (TOP, own_power, top_toggles)):
+        groups, total = full_rate_flops(power, toggles)
+        flops = sum(1 for row in power.values() if FLOP_CELL.match(row[0]))
+        lines.append(
+            f"``{level}``: {count(total[0])} of {count(flops)} flops, {mw(total[1])} mW; the ten groups "
+            "with the most power:")
+        lines.append("")
+        body = []
+        for group, row in sorted(groups.items(), key=lambda item: -item[1][1])[:10]:
+            body.append([f"``{group}``", count(row[0]), mw(row[1]), f"{100 * row[2] / row[0]:.1f}"])
+        table(lines, ["register group", "flops", "power (mW)", "data changes (% of edges)"], body, [50, 8, 10, 12])
+
     lines += ["Checks", "------", ""]
     lines.append(
         f"The class rows of the top add up to {mw(top_sum[4])} mW against {mw(own_report)} mW of sign-off's "
@@ -1077,7 +1148,7 @@ def main():
         "when the final DEF and the power table do not hold the same instances.")
     lines.append("")
     lines.append(
-        "Read: both levels' per-instance power tables and ``report.json``, the COMPONENTS of every stage's DEF, "
+        "Read: both levels' per-instance power tables, activity and ``report.json``, the COMPONENTS of every stage's DEF, "
         "the top's final DEF with its nets and routing, the kit's and the tile's LEF for pin directions, and "
         "the insertion lines of the stage logs. The cell counts of the place, clock and finish "
         "summaries equal those of the DEFs, macros and fillers left out. Not read: the SPEF, the Liberty views "
@@ -1094,7 +1165,7 @@ def main():
     lines.append("")
     body = []
     files = [("signoff", args.signoff, f"{level}/{name}") for level in (TOP, TILE)
-             for name in ("power/instances.tsv", "report.json")]
+             for name in ("power/instances.tsv", "report.json", "activity/activity.tcl")]
     files += [("layout", args.build, f"{level}/final/{level}.def") for level in (TOP, TILE)]
     for kind, folder, name in files:
         body.append([f"``{name}``", kind, f"``{sha256(folder / name)[:16]}``"])
