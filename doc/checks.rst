@@ -30,7 +30,7 @@ whose README names the program that runs each step. Scratch output goes to
      - no negative slack in either mode, and a core clock spread of at most 100 ps
    * - ``checks-utilization``
      - starting utilization of the tile
-     - the floorplan check's rule for the tile, 55% to 58.5% of the row area
+     - at most 62% of the row area of the outline frozen at release 1.0
    * - ``checks-channels``
      - channels between the tiles of the top
      - the floorplan check finds no channel wider than 12 um
