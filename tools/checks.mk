@@ -322,7 +322,7 @@ checks-utilization:
 	  --def $(TILE_DEF) --start-def $(TILE_FLOORPLAN_DEF) --build $(FLOORPLAN_BUILD) \
 	  > $(CHECKS_DIR)/floorplan/pyr_tile.log 2>&1
 	@share=$$(grep -m1 'of rows:' $(CHECKS_DIR)/floorplan/pyr_tile.log | sed 's/.*: //'); \
-	$(call floorplan_item,$(CHECKS_DIR)/floorplan/pyr_tile.log,starting utilization,UTILIZATION,$${share:-unknown} of the tile's rows at the floorplan$(comma) planned 58%,$${share:-unknown} of the tile's rows at the floorplan$(comma) planned 58%)
+	$(call floorplan_item,$(CHECKS_DIR)/floorplan/pyr_tile.log,starting utilization,UTILIZATION,$${share:-unknown} of the tile's rows at the floorplan$(comma) at most 62% of the frozen outline,$${share:-unknown} of the tile's rows at the floorplan$(comma) at most 62% of the frozen outline)
 
 checks-channels:
 	@mkdir -p $(CHECKS_DIR)/floorplan
@@ -333,7 +333,7 @@ checks-channels:
 	$(call floorplan_item,$(CHECKS_DIR)/floorplan/chancel_pyr.log,top channels,CHANNELS,every channel between tiles within 12 um,widest channel between tiles $$widest um$(comma) limit 12 um)
 
 # the bad inputs: the top with one tile moved 3 um east, and the floorplan check's
-# own small tile whose utilization is 64%
+# own small tile whose utilization is 64%, over the frozen outline's 62%
 checks-floorplan-bad:
 	@test -n "$(TOP_DEF)" || { echo "BAD-INPUT FAIL no placed DEF of chancel_pyr to move a tile in"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/floorplan_bad
