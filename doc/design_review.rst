@@ -237,3 +237,63 @@ These came from a reading of the signed-off layouts and their records at 3743363
      - serious
      - It runs every step, records each step's time and verdict, and was run from a fresh clone.
      - the runs from a fresh clone (``runs/make-signoff.rst``)
+
+Findings from the power and area record
+---------------------------------------
+
+These came from the hand-off's constraints and from the record of release 1.0's power and cells
+(Power and cells of release 1.0). The run record of the changes is Power and area recovery for
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The hand-off constraints sourced the sign-off command's helper from a path of this machine for
+       the clock arrival the port budgets count from, so the chip could not read them alone.
+     - minor
+     - ``make handoff`` writes the constraints of each level, mode and corner with the arrival of the
+       routed layout as figures. The project's constraints are unchanged.
+     - ``checks-handoff-sdc`` (both levels, both modes, SS, TT and FF, against the project's
+       constraints) and its bad input
+   * - P1
+     - Timing-driven global placement repaired slew and load on its own and added 35,620 buffers at
+       the top, 35% of the cell area, which the later stages kept.
+     - minor
+     - Global placement places only, and placement's repair buffers the nets that need it. The top
+       ends with 6,071 fewer cells, but its power stays within 0.2 mW, since the same wires switch.
+     - the cells by origin in the power record of release 1.1
+   * - P2
+     - 1,080 of the tile's flops took every clock edge while their data changed on under 9% of
+       the edges, 1.57 mW of the tile's 5.22 mW.
+     - minor
+     - The expand pipeline's stages load only in an expand pass or when a step reaches them, and the
+       decode accumulator only on a step, a refill or a restart. The tile falls to 5.07 mW.
+     - the bench, the coverage and mutant checks of both levels, the equivalence checks
+   * - P3
+     - The broadcast input registers (539 flops, 0.73 mW of each tile) cannot load on their valid:
+       the tile's mutant check then fails with no mutant on, since in the simulation of the RTL as
+       Yosys reads it the load enable sees ``bc_cmd_valid`` a cycle apart from ``cmd_valid_q``.
+     - serious
+     - None: the fix needs a bench change, and the 10% power target stays open with 2.1% reached.
+     - ``signoff/pending`` (own-power-target)
+   * - P4
+     - The top clocked its tile-side registers about 50 ps (FF) after the tiles' own flops, so the
+       tile outputs took 4,274 hold buffers.
+     - minor
+     - Each tile's clock pin takes two BUFx4f after the tree. The hold buffers move to the bank pins
+       and the request queues, and the top's hold buffers stay near 12,000.
+     - sign-off hold and setup of the top; the flat timing tables
+   * - P5
+     - The top's own power is spent in its wires: repeater trees carry 2,167 mm of its 2,404 mm of
+       signal wire, from the bank corner to twelve tiles up to 400 um away, and the 80,000-cell
+       target is missed with 93,484.
+     - minor
+     - None in this release. The bank corner and the tiles stand where the chip holds them.
+     - ``signoff/pending`` (own-top-cells)
