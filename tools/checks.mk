@@ -180,8 +180,17 @@ checks_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,
   $(LIB_DIR)/fakeram_256x128.lib
 TIMING_TOP_NETLIST ?= $(TOP_SCAN_NETLIST)
 TIMING_TILE_NETLIST ?= $(TILE_SCAN_NETLIST)
-TIMING_SDC ?= constraints/chancel_pyr.func.sdc
-TIMING_SHIFT_SDC ?= constraints/chancel_pyr.shift.sdc
+
+# Once the top has a clock tree, the port budgets count from the register that the top's own timing
+# names, as the hand-off's arrivals give it at SS. In the flat session the helper would search the
+# tiles' flops too, whose clocks come later, and count every port budget from a tile register.
+TIMING_ARRIVALS ?= $(CHECKS_BUILD)/chancel_pyr/arrivals
+TIMING_SDC ?= $(if $(filter ideal,$(TIMING_CLOCKS)),constraints/chancel_pyr.func.sdc,$(CHECKS_DIR)/timing/chancel_pyr.func.sdc)
+TIMING_SHIFT_SDC ?= $(if $(filter ideal,$(TIMING_CLOCKS)),constraints/chancel_pyr.shift.sdc,$(CHECKS_DIR)/timing/chancel_pyr.shift.sdc)
+$(CHECKS_DIR)/timing/chancel_pyr.%.sdc: constraints/chancel_pyr.%.sdc scripts/checks/flat_sdc.py checks-force
+	@mkdir -p $(@D)
+	@test -f $(TIMING_ARRIVALS)/$*_ss.tsv || { echo "FLAT-TIMING FAIL no arrivals of the routed top, $(TIMING_ARRIVALS)/$*_ss.tsv"; exit 1; }
+	@$(PYTHON) scripts/checks/flat_sdc.py $< $(TIMING_ARRIVALS)/$*_ss.tsv -o $@
 
 # extracted parasitics once routed, else placement estimates written from the databases
 TOP_SPEF ?= $(wildcard $(CHECKS_BUILD)/chancel_pyr/final/chancel_pyr.spef)
@@ -221,9 +230,9 @@ TIMING_INPUTS = CHECKS_TOP_NETLIST=$(TIMING_TOP_NETLIST) CHECKS_TILE_NETLIST=$(T
   CHECKS_PARASITICS="$(TIMING_PARASITICS)" CHECKS_CLOCKS=$(TIMING_CLOCKS)
 
 .PHONY: checks-timing-func checks-timing-shift
-checks-timing-func: $(TIMING_TOP_NETLIST) $(TIMING_TILE_NETLIST) $(TIMING_TOP_SPEF) $(TIMING_TILE_SPEF)
+checks-timing-func: $(TIMING_TOP_NETLIST) $(TIMING_TILE_NETLIST) $(TIMING_TOP_SPEF) $(TIMING_TILE_SPEF) $(TIMING_SDC)
 	$(call timing_run,$(CHECKS_DIR)/timing/flat.log,$(TIMING_INPUTS) CHECKS_MODE=func CHECKS_SDC=$(TIMING_SDC))
-checks-timing-shift: $(TIMING_TOP_NETLIST) $(TIMING_TILE_NETLIST) $(TIMING_TOP_SPEF) $(TIMING_TILE_SPEF)
+checks-timing-shift: $(TIMING_TOP_NETLIST) $(TIMING_TILE_NETLIST) $(TIMING_TOP_SPEF) $(TIMING_TILE_SPEF) $(TIMING_SHIFT_SDC)
 	$(call timing_run,$(CHECKS_DIR)/timing/flat-shift.log,$(TIMING_INPUTS) CHECKS_MODE=shift CHECKS_SDC=$(TIMING_SHIFT_SDC))
 
 # both modes run, and either failing fails the check
@@ -247,7 +256,7 @@ checks-timing-table:
 THROUGH ?= g_group[1].u_group.g_bank[1].u_bank.u_ram/wd_in[116]
 
 .PHONY: checks-path
-checks-path: $(TIMING_TOP_NETLIST) $(TIMING_TILE_NETLIST) $(TIMING_TOP_SPEF) $(TIMING_TILE_SPEF)
+checks-path: $(TIMING_TOP_NETLIST) $(TIMING_TILE_NETLIST) $(TIMING_TOP_SPEF) $(TIMING_TILE_SPEF) $(TIMING_SDC)
 	@mkdir -p $(CHECKS_DIR)/timing
 	@CHECKS_LIBS_SS="$(call checks_libs,SS)" CHECKS_TOP_NETLIST=$(TIMING_TOP_NETLIST) \
 	  CHECKS_TILE_NETLIST=$(TIMING_TILE_NETLIST) CHECKS_TOP_SPEF=$(TIMING_TOP_SPEF) \
