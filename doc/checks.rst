@@ -145,6 +145,11 @@ Flat timing
 netlists, and links the top with every tile instance as a netlist. It reads the top's SPEF and the
 tile's SPEF once for each tile instance with ``read_spef -path``, then the top's SDC of the mode:
 ``chancel_pyr.func.sdc`` in the functional run and ``chancel_pyr.shift.sdc`` in the shift run.
+Once the top has a clock tree, ``flat_sdc.py`` writes these with the port budgets counted from the
+register that the top's own timing names, which ``make handoff`` records for SS in
+``build/chancel_pyr/arrivals/``. The sign-off helper would search every register of the flat
+hierarchy, the tiles' 65,604 flops among them, and count the budgets from a tile register, which is
+not the reference that the top is signed off and handed off with.
 
 .. list-table::
    :header-rows: 1

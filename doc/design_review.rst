@@ -297,3 +297,11 @@ release 1.1.
      - minor
      - None in this release. The bank corner and the tiles stand where the chip holds them.
      - ``signoff/pending`` (own-top-cells)
+   * - P6
+     - Flat timing counted the top's port budgets from a register found among all flops of the
+       flat hierarchy, a tile register once the tile clocks came later, 16.7 ps after the top's own
+       reference at SS, so a scan input path read -6.0 ps where the top's constraints give +9.1 ps.
+     - minor
+     - The flat check counts the budgets from the register of the top's own timing, as the
+       hand-off does.
+     - ``checks-timing`` and its bad inputs
