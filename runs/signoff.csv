@@ -2,32 +2,32 @@ name,figure,value
 chancel_pyr,bench_frame_cycles,1909
 chancel_pyr,bench_lanes,2
 chancel_pyr,bench_superblock_tail_cycles,3619
-chancel_pyr,cell_area_um2,16291.8
+chancel_pyr,cell_area_um2,15863.1
 chancel_pyr,core_area_um2,203672
 chancel_pyr,die_area_um2,209444
 chancel_pyr,excepted_endpoints,4062
 chancel_pyr,exceptions,18
-chancel_pyr,hold_slack_ns,0.008163
+chancel_pyr,hold_slack_ns,0.009449
 chancel_pyr,lane_frame_cycles,3818
 chancel_pyr,max_delays_ns,15.943
 chancel_pyr,period_ns,0.943
-chancel_pyr,power_mw,221.181
-chancel_pyr,setup_slack_ns,0.018058
+chancel_pyr,power_mw,219.048
+chancel_pyr,setup_slack_ns,0.009634
 chancel_pyr,synth_cells,48843
 chancel_pyr,timed_endpoints,105152
-chancel_pyr,wire_length_um,2.40358e+06
+chancel_pyr,wire_length_um,2.34978e+06
 pyr_tile,bench_frame_cycles,1909
 pyr_tile,bench_lanes,2
 pyr_tile,bench_superblock_tail_cycles,3619
-pyr_tile,cell_area_um2,4152.17
+pyr_tile,cell_area_um2,4237.34
 pyr_tile,core_area_um2,6286.14
 pyr_tile,die_area_um2,6463.37
 pyr_tile,excepted_endpoints,0
 pyr_tile,exceptions,4
-pyr_tile,hold_slack_ns,0.012745
+pyr_tile,hold_slack_ns,0.012187
 pyr_tile,period_ns,0.943
-pyr_tile,power_mw,5.22302
-pyr_tile,setup_slack_ns,0.050241
-pyr_tile,synth_cells,20111
-pyr_tile,timed_endpoints,22472
-pyr_tile,wire_length_um,150439
+pyr_tile,power_mw,5.06573
+pyr_tile,setup_slack_ns,0.044795
+pyr_tile,synth_cells,20706
+pyr_tile,timed_endpoints,22534
+pyr_tile,wire_length_um,154028
