@@ -55,7 +55,7 @@ VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 NAME_KINDS = [
     ("hold buffers", re.compile(r"^hold\d")),
-    ("clock tree", re.compile(r"^(clkbuf|clkinv|clk_macro_buffer)")),
+    ("clock tree", re.compile(r"^(clkbuf|clkinv|clk_macro_buffer|tile_clock_delay)")),
     ("scan_en tree", re.compile(r"^scan_en_tree")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("slew, load and fanout", re.compile(r"^(load_slew|max_length|max_cap|fanout)")),
@@ -386,7 +386,7 @@ UNIT_NAMES = [
     ("ring", re.compile(r"^(u_ring|u_ring_reset)\.")),
     ("configuration", re.compile(r"^u_config\.")),
     ("sequencer and dispatch", re.compile(r"^(u_sequencer|u_dispatch)\.")),
-    ("clock tree", re.compile(r"^(clkbuf|clkinv|clk_macro_buffer)")),
+    ("clock tree", re.compile(r"^(clkbuf|clkinv|clk_macro_buffer|tile_clock_delay)")),
     ("scan enable tree", re.compile(r"^scan_en_tree")),
     ("resets and test", re.compile(r"^(u_core_reset\.|logic_rst_n\b)")),
 ]
@@ -946,7 +946,7 @@ def main():
     lines += ["Power by class", "--------------", ""]
     lines.append(
         "Each cell of the top falls in exactly one row, in the order of the rows: clock tree by name "
-        "(``clkbuf*``, ``clk_macro_buffer*``), then clock gates (``ICG*``), flops (``DFF*``, ``SDF*``), hold "
+        "(``clkbuf*``, ``clk_macro_buffer*``, ``tile_clock_delay*``), then clock gates (``ICG*``), flops (``DFF*``, ``SDF*``), hold "
         "buffers by name (``hold*``), the rest of the netlist that the floorplan read in, and the cells that "
         "layout added, by the stage whose DEF first holds the name and the kind its name gives. Layout's rows "
         "hold rebuilt logic (``remap*``) as well as buffers and inverters.")
