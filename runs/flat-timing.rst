@@ -1,6 +1,27 @@
 Flat timing in both modes
 =========================
 
+Release 1.1
+-----------
+
+The routed hierarchy of release 1.1 (layouts of fa99e1d, rebuilt by its ``make signoff``) was timed
+by the checks at 5d2e744, whose functional and shift constraints count the port budgets from the
+register of the top's own timing (finding P6). ``runs/flat-timing-tables.rst`` holds its tables::
+
+  make -f tools/checks.mk checks-timing-table LAYOUT_COMMIT=fa99e1d CHECKS_DIR=build/checks \
+    CHECKS_BUILD=build CHECKS_THREADS=4
+
+  FLAT-TIMING PASS ss setup 0.1, ss hold 27.3, ff setup 193.4, ff hold 9.8, skew ss 69.4 ff 56.3 ps; func mode, parasitics extracted, clocks propagated
+  FLAT-TIMING PASS ss setup 745.2, ss hold 27.3, ff setup 845.3, ff hold 9.2, skew ss 69.4 ff 56.3 ps; shift mode, parasitics extracted, clocks propagated
+  flat-timing: group worst scan_in ff hold 23.0 ps in g_tile[6].u_tile, scan_in[8] to g_tile[6].u_tile/u_control.req_wdata[6]$_DFFE_PP_/SI
+
+The worst functional setup, +0.1 ps at SS, is a request queue into a bank, read with the flow's
+SPEF (``runs/parasitics.rst``); sign-off gives the top +9.6 ps. The rest of this record is of release
+1.0, whose tables the generated file held until 1.1.
+
+Release 1.0
+-----------
+
 The signed-off hierarchy, the routed top of commit 5daa153 with twelve instances of the routed tile,
 was timed flat in functional and in shift mode. The flow rebuilds these layouts byte for byte at
 082b3dd. Each level's extracted SPEF was read, the tile's once for each instance, with the clock
@@ -18,7 +39,7 @@ The functional run also gains the path from the top's stall copy facing each til
 gates of that tile's port.
 
 Commands
---------
+~~~~~~~~
 
 ::
 
@@ -44,7 +65,7 @@ scan hierarchy passed, and its copy with the chain link between the tiles throug
 failed with -2,742.4 ps of scan-in setup at SS.
 
 Results
--------
+~~~~~~~
 
 Every tile instance meets setup and hold in both modes at both corners, and the clock spread is
 66.2 ps at SS and 50.9 ps at FF against 100 ps. The worst of each group over the twelve instances:
@@ -99,7 +120,7 @@ and not in the parasitics::
 .. include:: flat-timing-tables.rst
 
 Not checked
------------
+~~~~~~~~~~~
 
 - Capture in shift mode, and a ``scan_en`` edge timed against the functional clock, are not timed.
   The ``scan_en`` and ``test_mode`` groups use the shift period and port budgets.
