@@ -267,7 +267,7 @@ release 1.1.
        the top, 35% of the cell area, which the later stages kept.
      - minor
      - Global placement places only, and placement's repair buffers the nets that need it. The top
-       ends with 6,071 fewer cells, but its power stays within 0.2 mW, since the same wires switch.
+       ends with 6,116 fewer cells, but its power stays within 0.2 mW, since the same wires switch.
      - the cells by origin in the power record of release 1.1
    * - P2
      - 1,080 of the tile's flops took every clock edge while their data changed on under 9% of
@@ -293,7 +293,7 @@ release 1.1.
    * - P5
      - The top's own power is spent in its wires: repeater trees carry 2,167 mm of its 2,404 mm of
        signal wire, from the bank corner to twelve tiles up to 400 um away, and the 80,000-cell
-       target is missed with 93,484.
+       target is missed with 93,439.
      - minor
      - None in this release. The bank corner and the tiles stand where the chip holds them.
      - ``signoff/pending`` (own-top-cells)

@@ -7,7 +7,11 @@ clock pin of the register nearest the mean arrival of the routed tree. A chip ca
 helper. ``make handoff`` now also writes ``<level>_<corner>.<mode>.sdc`` for SS, TT and FF, in
 which the arrival at that register stands in the external delays as a figure of the routed level,
 measured at that corner on the final netlist and the hand-off SPEF, one mode and corner a session.
-The run was made on the signed-off layouts in this branch's build folder, with four threads.
+The run below was made on the layouts of release 1.0 (those of 5daa153), with four threads.
+
+In the ``make signoff`` run of release 1.1 (a clean clone of fa99e1d, layouts of 1.1) the check gave
+``HANDOFF-SDC PASS 12 cases, every port's worst setup and hold slack within 0.1 ps of the project's
+constraints (largest difference 0.001 ps)``, and its bad input failed as it must.
 
 Cause and fix
 -------------

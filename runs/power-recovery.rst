@@ -109,7 +109,7 @@ from ``signoff run --only slack,electrical,clocks,power`` where it ran.
    * - the same, tiles of d0e7e5a (release 1.1)
      - +0.1
      - +9.8
-     - 93,484
+     - 93,439
      - 12,341
      - 28.64
      - sign-off setup +9.6 ps, hold +9.4 ps
@@ -122,7 +122,7 @@ from ``signoff run --only slack,electrical,clocks,power`` where it ran.
      - setup repair on the global routes still added 3,545 hold buffers; withdrawn
 
 Without its own repair, global placement leaves the long nets to placement's repair, which adds
-16,342 buffers for slew and load. The top ends with 6,071 fewer cells, but its power stays within
+17,869 buffers for slew, load and wire length. The top ends with 6,116 fewer cells, but its power stays within
 0.2 mW of 1.0's, since the same wires switch. With the tile clock pins later, the tile-side registers
 took 127 hold buffers at the clock stage in the trial of 93a4082, and the broadcast into the tiles had +165 ps at global
 route. Hold buffers moved to the bank pins (1,911 at the clock stage, a bank asks 50 ps of hold) and
@@ -131,7 +131,40 @@ the request queues, and the route stage adds about 6,000 more on the global rout
 Result
 ------
 
-TBD
+Release 1.1 takes the tile with the expand and accumulator enables and the top with global placement
+without repair and the later tile clocks. Its ``make signoff`` (a clean clone of fa99e1d) and the
+power record of 1.1 give, against 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - tile power
+     - 5.223 mW
+     - 5.066 mW
+   * - top's own power
+     - 28.67 mW
+     - 28.64 mW
+   * - design's own power
+     - 91.35 mW
+     - 89.43 mW (-2.1%, target -10%)
+   * - top's placed cells
+     - 99,555
+     - 93,439 (target 80,000)
+   * - top's hold buffers
+     - 10,999
+     - 12,341
+   * - tile setup and hold at sign-off
+     - +50.2 ps, +12.7 ps
+     - +44.8 ps, +12.2 ps
+   * - top setup and hold at sign-off
+     - +18.1 ps, +8.2 ps
+     - +9.6 ps, +9.4 ps
+
+Both targets are missed and listed in ``signoff/pending``. Every other target of 1.0 is still met
+(the README's table).
 
 Not done
 --------
