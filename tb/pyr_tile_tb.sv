@@ -16,9 +16,14 @@ module pyr_tile_tb;
   string test_name;
   int seed;
   real period_ns;
+  real drive_delay;
+  real sample_skew;
   longint cycle;
 
   logic clk = 1'b0;
+  // the bench acts drive_delay after each rising edge of clk: inputs and the bank model's answers
+  // change then, clear of the edge
+  logic bench_clk = 1'b0;
   logic rst_n;
   logic bc_cmd_valid;
   logic [7:0] bc_cmd;
@@ -36,6 +41,13 @@ module pyr_tile_tb;
   logic rsp_valid;
   logic [WORD_BITS-1:0] rsp_data;
   logic [3:0] scan_out;
+
+  // the outputs that the bench reads, sampled sample_skew before each rising edge of clk
+  logic done_s;
+  logic req_valid_s;
+  logic req_write_s;
+  logic [8:0] req_addr_s;
+  logic [WORD_BITS-1:0] req_wdata_s;
 
   pyr_tile dut (
     .clk(clk),
@@ -95,7 +107,7 @@ module pyr_tile_tb;
   write_t reference [$][$];
 
   // one word is offered a cycle in request order; hold keeps back all but release_count words
-  always @(posedge clk) begin
+  always @(posedge bench_clk) begin
     automatic bit offer;
 
     cycle <= cycle + 1;
@@ -103,16 +115,16 @@ module pyr_tile_tb;
       void'(read_queue.pop_front());
     end
 
-    if (rst_n && req_valid) begin
-      if (req_addr >= 9'(TILE_WORDS)) begin
-        fail("address", $sformatf("%s of word %0d, beyond the tile's %0d words", req_write ? string'("write") : string'("read"),
-                                  req_addr, TILE_WORDS));
+    if (rst_n && req_valid_s) begin
+      if (req_addr_s >= 9'(TILE_WORDS)) begin
+        fail("address", $sformatf("%s of word %0d, beyond the tile's %0d words", req_write_s ? string'("write") : string'("read"),
+                                  req_addr_s, TILE_WORDS));
       end
-      if (req_write) begin
-        memory[req_addr] <= req_wdata;
-        writes.push_back('{addr: req_addr, data: req_wdata});
+      if (req_write_s) begin
+        memory[req_addr_s] <= req_wdata_s;
+        writes.push_back('{addr: req_addr_s, data: req_wdata_s});
       end else begin
-        read_queue.push_back(memory[req_addr]);
+        read_queue.push_back(memory[req_addr_s]);
         reads_seen <= reads_seen + 1;
         if (read_queue.size() > MAX_READS) begin
           fail("reads", $sformatf("more than %0d reads outstanding", MAX_READS));
@@ -129,7 +141,7 @@ module pyr_tile_tb;
   end
 
   task automatic step(input int count = 1);
-    repeat (count) @(posedge clk);
+    repeat (count) @(posedge bench_clk);
   endtask
 
   task automatic reset_tile();
@@ -169,7 +181,7 @@ module pyr_tile_tb;
   task automatic wait_done(input string what);
     automatic int waited = 0;
     step(2);
-    while (!done) begin
+    while (!done_s) begin
       step();
       waited++;
       if (waited > TIMEOUT_CYCLES) fail("timeout", $sformatf("no done after %s", what));
@@ -262,6 +274,9 @@ module pyr_tile_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "late_reads";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    // drive 10% of a period after the edge, sample 10 ps before the next one, as the top's bench does
+    drive_delay = $floor(period_ns * 100.0 + 0.5) / 1000.0;
+    sample_skew = 0.010;
     void'($urandom(seed));
   end
 
@@ -270,6 +285,20 @@ module pyr_tile_tb;
     forever begin
       #(period_ns / 2.0) clk = ~clk;
     end
+  end
+
+  always @(posedge clk) begin
+    #(drive_delay) bench_clk = 1'b1;
+    #(period_ns / 2.0) bench_clk = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    #(period_ns - sample_skew);
+    done_s = done;
+    req_valid_s = req_valid;
+    req_write_s = req_write;
+    req_addr_s = req_addr;
+    req_wdata_s = req_wdata;
   end
 
   initial begin
