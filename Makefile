@@ -194,8 +194,9 @@ SIGNOFF_BENCH_DIR := $(abspath $(BUILD))/bench
 eq-place-eco:
 	$(MAKE) eq-place EQ_PLACE_STAGE=eco
 
+# the design's bench, and the tile bench on the tile's RTL and netlists, in the four-state simulator
 sim4:
-	$(MAKE) -f tools/sim.mk sim4 BENCH_DIR=$(SIGNOFF_BENCH_DIR)
+	$(MAKE) -k -f tools/sim.mk sim4 sim4-tile sim4-tile-gates BENCH_DIR=$(SIGNOFF_BENCH_DIR) BUILD=$(BUILD)
 
 checks checks-bad:
 	$(MAKE) -f tools/checks.mk $@ CHECKS_DIR=$(SIGNOFF_CHECKS_DIR) CHECKS_BUILD=$(BUILD)
