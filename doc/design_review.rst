@@ -305,3 +305,48 @@ release 1.1.
      - The flat check counts the budgets from the register of the top's own timing, as the
        hand-off does.
      - ``checks-timing`` and its bad inputs
+
+Findings on release 1.1's bench and records
+-------------------------------------------
+
+These came from a reading of the tile bench and of the floorplan check and README of release 1.1.
+The run record of B1 is Tile bench: inputs clear of the clock edge (``runs/bench-edge.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The tile bench changed the tile's inputs and the bank model's answers at the rising edge,
+       and read ``done`` and the request port at that edge. In its simulator the clock gate's
+       output rises after the bench's assignments of the same edge, so flops behind the gate can
+       take an input at the edge that drives it: in ``late_reads`` on release 1.1, ``done`` fell at
+       the edge that raised ``bc_cmd_valid`` (falling edge 34, 33 cycles after the start), one edge
+       early, and the run's figure ``tile_cycles`` was 3,854. With the broadcast input registers
+       loading on their valid (P3), the tile's mutant check failed with no mutant on.
+     - serious
+     - The bench drives 10% of a period after each rising edge and samples its outputs 10 ps before
+       the next, as the top's bench does. On release 1.1's RTL every run of both levels passes,
+       ``tile_cycles`` is 3,883, and coverage and mutant verdicts are recorded with both benches.
+       With the P3 change and the new bench the tile's mutant check passes.
+     - ``runs/bench-edge.rst``; the tile's coverage and mutant checks
+   * - U1
+     - The floorplan check held the tile between 55% and 58.5% of its core, around the
+       specification's starting utilization of 58%. When the tile of release 1.1 reached 59.1% on
+       the outline frozen at 1.0, the band gave way to a ceiling of 62%
+       (``plan_utilization_ceiling``), which relaxes the specification's figure.
+     - serious
+     - Open. It closes when the tile's cell area fits the band again, or when the miss is listed
+       with its figure.
+     - ``make check-floorplan``
+   * - T1
+     - The README named releases by the tags ``release-1.0`` and ``release-1.1``, which the
+       repository does not hold, so a clone could not find them by those names.
+     - minor
+     - The README names each release by its commit alone.
+     - the README
