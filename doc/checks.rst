@@ -242,7 +242,8 @@ Utilization and channels
 These two targets are measured by the floorplan check, which the layout flow already runs. The make
 targets run it on the tile with its floorplan DEF as the starting point, and on the top's placed DEF,
 and turn its items ``starting utilization`` and ``top channels`` into verdict lines. The tile passes at
-55% to 58.5% of the row area. At the top, a gap between two facing tiles fails when it is wider than
+up to 62% of the row area of its outline, frozen at release 1.0; until the outline was frozen it
+passed at 55% to 58.5%. The ceiling relaxes the specification's 58% (design review, finding U1). At the top, a gap between two facing tiles fails when it is wider than
 12 um and narrower than 36 um (wider gaps are not channels).
 
 What the check cannot see: the floorplan check prints the widest channel only when a channel fails.
