@@ -279,6 +279,60 @@ gives the figure was not reached.
      - 0
      - pass
      - 16,292
+   * - `make-signoff`_
+     - ``pyr_tile``
+     - whole sign-off, release 1.0
+     - +50.2
+     - 0
+     - +12.7
+     - 0
+     - pass
+     - 4,152
+   * - `make-signoff`_
+     - ``chancel_pyr``
+     - whole sign-off, release 1.0
+     - +18.1
+     - 0
+     - +8.2
+     - 0
+     - pass
+     - 16,292
+   * - `make-signoff-1.1`_
+     - ``pyr_tile``
+     - whole sign-off, release 1.1
+     - +44.8
+     - 0
+     - +12.2
+     - 0
+     - pass
+     - 4,237
+   * - `make-signoff-1.1`_
+     - ``chancel_pyr``
+     - whole sign-off, release 1.1
+     - +9.6
+     - 0
+     - +9.4
+     - 0
+     - pass
+     - 15,863
+   * - `bench-edge`_
+     - ``pyr_tile``
+     - whole sign-off of release 1.1's layouts, new tile bench
+     - +44.8
+     - 0
+     - +12.2
+     - 0
+     - pass
+     - 4,237
+   * - `bench-edge`_
+     - ``chancel_pyr``
+     - whole sign-off of release 1.1's layouts, new tile bench
+     - +9.6
+     - 0
+     - +9.4
+     - 0
+     - pass
+     - 15,863
 
 .. _place-first: place-first.rst
 .. _place-b3536d7: place-b3536d7.rst
@@ -287,3 +341,6 @@ gives the figure was not reached.
 .. _place-top-closure: place-top-closure.rst
 .. _route-top: route-top.rst
 .. _signoff-first: signoff-first.rst
+.. _make-signoff: make-signoff.rst
+.. _make-signoff-1.1: make-signoff-1.1.rst
+.. _bench-edge: bench-edge.rst
