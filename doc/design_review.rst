@@ -326,7 +326,7 @@ The run record of B1 is Tile bench: inputs clear of the clock edge (``runs/bench
        and read ``done`` and the request port at that edge. In its simulator the clock gate's
        output rises after the bench's assignments of the same edge, so flops behind the gate can
        take an input at the edge that drives it: in ``late_reads`` on release 1.1, ``done`` fell at
-       the edge that raised ``bc_cmd_valid`` (falling edge 34, 33 cycles after the start), one edge
+       the edge that raised ``bc_cmd_valid`` (seen at falling edge 34 of the run), one edge
        early, and the run's figure ``tile_cycles`` was 3,854. With the broadcast input registers
        loading on their valid (P3), the tile's mutant check failed with no mutant on.
      - serious
