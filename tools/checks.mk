@@ -331,7 +331,7 @@ checks-utilization:
 	  --def $(TILE_DEF) --start-def $(TILE_FLOORPLAN_DEF) --build $(FLOORPLAN_BUILD) \
 	  > $(CHECKS_DIR)/floorplan/pyr_tile.log 2>&1
 	@share=$$(grep -m1 'of rows:' $(CHECKS_DIR)/floorplan/pyr_tile.log | sed 's/.*: //'); \
-	$(call floorplan_item,$(CHECKS_DIR)/floorplan/pyr_tile.log,starting utilization,UTILIZATION,$${share:-unknown} of the tile's rows at the floorplan$(comma) at most 62% of the frozen outline,$${share:-unknown} of the tile's rows at the floorplan$(comma) at most 62% of the frozen outline)
+	$(call floorplan_item,$(CHECKS_DIR)/floorplan/pyr_tile.log,starting utilization,UTILIZATION,$${share:-unknown} of the tile's rows at the floorplan$(comma) 55% to 58.5% of the frozen outline,$${share:-unknown} of the tile's rows at the floorplan$(comma) 55% to 58.5% of the frozen outline)
 
 checks-channels:
 	@mkdir -p $(CHECKS_DIR)/floorplan
@@ -342,7 +342,7 @@ checks-channels:
 	$(call floorplan_item,$(CHECKS_DIR)/floorplan/chancel_pyr.log,top channels,CHANNELS,every channel between tiles within 12 um,widest channel between tiles $$widest um$(comma) limit 12 um)
 
 # the bad inputs: the top with one tile moved 3 um east, and the floorplan check's
-# own small tile whose utilization is 64%, over the frozen outline's 62%
+# own small tile at 59.5%, above the band of the planned 58% and under the old ceiling of 62%
 checks-floorplan-bad:
 	@test -n "$(TOP_DEF)" || { echo "BAD-INPUT FAIL no placed DEF of chancel_pyr to move a tile in"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/floorplan_bad
@@ -352,10 +352,10 @@ checks-floorplan-bad:
 	  echo "BAD-INPUT FAIL the channel check passed a 15 um channel"; exit 1; \
 	else echo "BAD-INPUT PASS the channel check failed a 15 um channel"; fi
 	@if $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-utilization \
-	    CHECKS_DIR=$(CHECKS_DIR)/floorplan_bad TILE_DEF=tests/cases/floorplan/tile_flop_unchained/tile.def \
-	    TILE_FLOORPLAN_DEF=tests/cases/floorplan/tile_flop_unchained/tile.def; then \
-	  echo "BAD-INPUT FAIL the utilization check passed a tile at 64%"; exit 1; \
-	else echo "BAD-INPUT PASS the utilization check failed a tile at 64%"; fi
+	    CHECKS_DIR=$(CHECKS_DIR)/floorplan_bad TILE_DEF=tests/cases/floorplan/tile_over_band/tile.def \
+	    TILE_FLOORPLAN_DEF=tests/cases/floorplan/tile_over_band/tile.def; then \
+	  echo "BAD-INPUT FAIL the utilization check passed a tile at 59.5%"; exit 1; \
+	else echo "BAD-INPUT PASS the utilization check failed a tile at 59.5%"; fi
 
 # the top's abstract against the notch of its DEF
 TECH_LEF ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
