@@ -212,7 +212,11 @@ edge that takes it and none after, and read data still outstanding is counted in
 never has more than four reads outstanding, and its writes take the port ahead of its reads.
 Every ``bc_`` input passes through one input register at the tile's edge, in the frozen domain, so
 the broadcast wires from the inner corner end on flops; ``done`` alone is cleared straight from
-``bc_cmd_valid``, so it still falls at the edge that takes the command. ``bc_gain`` is captured with
+``bc_cmd_valid``, so it still falls at the edge that takes the command. The payload registers load
+only with their valid: ``bc_cmd``, ``bc_gain``, ``bc_weights`` and ``bc_shift`` with
+``bc_cmd_valid``, since the top's command register changes them only with a command, the halo with
+``bc_halo_valid`` and the beat with ``bc_beat_valid``. Synthesis gives each group a clock gate, so
+these 526 flops take few clock edges. ``bc_gain`` is captured with
 ``DECODE``; ``bc_weights`` and ``bc_shift`` are read throughout a
 ``BLEND`` pass and must stay stable during it. ``BLEND`` 2 and ``RECON`` 2 read the tile's own two
 level-3 words from the bank and take only the 20 border pixels from the halo broadcast, which the

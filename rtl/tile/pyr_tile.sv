@@ -87,14 +87,22 @@ module pyr_tile
     end
   end
 
+  // Each payload loads only with its valid, since nothing reads it otherwise, so these registers
+  // take few clock edges. The top loads gain, table and shift with the command.
   always_ff @(posedge tile_clk) begin
-    cmd_q <= bc_cmd;
-    gain_q <= bc_gain;
-    weights_q <= bc_weights;
-    shift_q <= bc_shift;
-    halo_index_q <= bc_halo_index;
-    halo_data_q <= bc_halo_data;
-    beat_data_q <= bc_beat_data;
+    if (bc_cmd_valid) begin
+      cmd_q <= bc_cmd;
+      gain_q <= bc_gain;
+      weights_q <= bc_weights;
+      shift_q <= bc_shift;
+    end
+    if (bc_halo_valid) begin
+      halo_index_q <= bc_halo_index;
+      halo_data_q <= bc_halo_data;
+    end
+    if (bc_beat_valid) begin
+      beat_data_q <= bc_beat_data;
+    end
   end
 
   // decode unit
