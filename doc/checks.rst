@@ -30,7 +30,7 @@ whose README names the program that runs each step. Scratch output goes to
      - no negative slack in either mode, and a core clock spread of at most 100 ps
    * - ``checks-utilization``
      - starting utilization of the tile
-     - at most 62% of the row area of the outline frozen at release 1.0
+     - 55% to 58.5% of the row area of the outline frozen at release 1.0, the band of the planned 58%
    * - ``checks-channels``
      - channels between the tiles of the top
      - the floorplan check finds no channel wider than 12 um
@@ -242,8 +242,8 @@ Utilization and channels
 These two targets are measured by the floorplan check, which the layout flow already runs. The make
 targets run it on the tile with its floorplan DEF as the starting point, and on the top's placed DEF,
 and turn its items ``starting utilization`` and ``top channels`` into verdict lines. The tile passes at
-up to 62% of the row area of its outline, frozen at release 1.0; until the outline was frozen it
-passed at 55% to 58.5%. The ceiling relaxes the specification's 58% (design review, finding U1). At the top, a gap between two facing tiles fails when it is wider than
+55% to 58.5% of the row area of its outline, frozen at release 1.0, which is the band that held the
+planned 58% before the outline froze (design review, finding U1). At the top, a gap between two facing tiles fails when it is wider than
 12 um and narrower than 36 um (wider gaps are not channels).
 
 What the check cannot see: the floorplan check prints the widest channel only when a channel fails.

@@ -18,7 +18,6 @@ SETTINGS = [
     "level", "plan_utilization", "plan_channel", "signal_layers", "core_margin",
     "scan_chains", "scan_tile_chains", "scan_ring_chain", "macro_halo", "tile_master",
     "bank_master", "notch_layers", "kit_dir", "kit_vts", "pin_reach", "macro_lefs",
-    "plan_utilization_ceiling",
 ]
 LAYER_LIMIT = {"pyr_tile": 5, "chancel_pyr": 7}
 
@@ -175,14 +174,10 @@ class Checker:
         share = area / core if core else 0.0
         print(f"  cell area {area:.1f} um2 over {core:.1f} um2 of rows: {100 * share:.1f}%")
         faults = []
-        # a frozen outline is no longer sized from the cells, which need only fit under a ceiling
-        ceiling = self.settings.get("plan_utilization_ceiling")
-        if self.level == "pyr_tile" and ceiling:
-            if share > float(ceiling):
-                faults.append(f"utilization {100 * share:.1f}% is above the frozen outline's "
-                              f"{100 * float(ceiling):.0f}%")
-        elif self.level == "pyr_tile" and not target - 0.03 <= share <= target + 0.005:
-            faults.append(f"utilization {100 * share:.1f}% is not the planned {100 * target:.0f}%")
+        low, high = target - 0.03, target + 0.005
+        if self.level == "pyr_tile" and not low <= share <= high:
+            faults.append(f"utilization {100 * share:.1f}% is outside {100 * low:.1f}% to {100 * high:.1f}%, "
+                          f"the band of the planned {100 * target:.0f}%")
         if self.level != "pyr_tile" and share > target:
             faults.append(f"utilization {100 * share:.1f}% is above the planned {100 * target:.0f}%")
         self.result("starting utilization", faults)

@@ -11,15 +11,12 @@ restrict_cells
 set cell_area [scan_cell_area $scan_exclude]
 
 # the outline is frozen at release 1.0, since the chip holds it and the top's floorplan is cut
-# to it; the cell area only has to fit
+# to it; the floorplan check holds the cell area to the planned band on it
 set sites $frozen_sites
 set rows $frozen_rows
 set die_width [expr {$sites * $kit_site_width + 2 * $core_margin}]
-if {$sites * $kit_site_width * $rows * $kit_row_height * $plan_utilization_ceiling < $cell_area} {
-  error [format "cell area %.1f um2 is over %.0f%% of the frozen core" $cell_area [expr {100 * $plan_utilization_ceiling}]]
-}
 set die_height [expr {$rows * $kit_row_height + 2 * $core_margin}]
-puts [format "cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" $cell_area \
+puts [format "cell area %.1f um2 (%.1f%%), core %.3f x %.3f um, die %.3f x %.3f um" $cell_area [expr {100 * $cell_area / ($sites * $kit_site_width * $rows * $kit_row_height)}] \
   [expr {$sites * $kit_site_width}] [expr {$rows * $kit_row_height}] $die_width $die_height]
 
 initialize_floorplan -site $kit_site \

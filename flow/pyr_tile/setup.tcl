@@ -13,7 +13,6 @@ set core_margin 0.540
 # outline of release 1.0 (63.666 x 101.520 um), which the first plan sized at 58% utilization
 set frozen_sites 1159
 set frozen_rows 372
-set plan_utilization_ceiling 0.62
 
 # routing stays on M1-M5 so the top crosses on M6 and M7
 set signal_layers M2-M5
