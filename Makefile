@@ -12,6 +12,7 @@ $(shell if [ -L $(BUILD) ] && [ ! -d $(BUILD) ]; then mkdir -p "$$(readlink $(BU
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
+-include tb/probe.mk
 -include model/murphi/model.mk
 
 .PHONY: model-test synth lanes eq eq-synth eq-place signoff-lock-design-bench early ci signoff \
@@ -184,7 +185,7 @@ ci:
 # Each step runs even when an earlier one failed, so that one run lists every miss; the times and
 # verdicts go to build/signoff-steps.txt.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := synth eq-synth handoff eq-place-eco model sim4 checks checks-bad \
+SIGNOFF_STEPS := synth eq-synth handoff eq-place-eco model sim4 probe probe-bad checks checks-bad \
   signoff-whole-pyr_tile signoff-whole-chancel_pyr
 SIGNOFF_CHECKS_DIR := $(abspath $(BUILD))/checks
 SIGNOFF_BENCH_DIR := $(abspath $(BUILD))/bench

@@ -1,6 +1,6 @@
 # include from the repository root: make -f tb/probe.mk probe
 
-PROBE_DIR ?= /var/cache/chancel-pyr/probe
+PROBE_DIR ?= build/probe
 PROBE_THREADS ?= 3
 PROBE_PERIOD_NS ?= 0.943
 VERILATOR ?= verilator
