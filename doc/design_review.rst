@@ -341,12 +341,121 @@ The run record of B1 is Tile bench: inputs clear of the clock edge (``runs/bench
        the outline frozen at 1.0, the band gave way to a ceiling of 62%
        (``plan_utilization_ceiling``), which relaxes the specification's figure.
      - serious
-     - Open. It closes when the tile's cell area fits the band again, or when the miss is listed
-       with its figure.
-     - ``make check-floorplan``
+     - The band of 55% to 58.5% holds again on the frozen outline, and the ceiling is gone. With
+       synthesis at high effort the tile of release 1.2 starts at 57.9% (finding R4).
+     - the floorplan check and its case ``tile_over_band``; ``runs/tile-area.rst``
    * - T1
      - The README named releases by the tags ``release-1.0`` and ``release-1.1``, which the
        repository does not hold, so a clone could not find them by those names.
      - minor
      - The README names each release by its commit alone.
      - the README
+
+Review of the plan for release 1.2
+----------------------------------
+
+The plan for release 1.2 was read against the requirements and the records of release 1.1 before
+the work began. Each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The one top built on a tile with broadcast-register enables (1c984f0) took 96,607 cells and
+       +3.3 and +2.3 ps at sign-off, against 93,439 and +9.6 and +9.4 ps, while the cell attempts
+       started from 93,439.
+     - serious
+     - The tile lands first and the top is rebuilt on it as the baseline of every cell trial. Its
+       cost is traced in finding R1.
+     - the baseline rows of ``runs/top-cells.rst``; flat timing of the release build
+   * - Q2
+     - Later clock arrival at the registers that launch into the bank pins and queues: queue to
+       bank is the worst setup path, and later tile-side registers cost 4,274 hold buffers at 1.0.
+     - serious
+     - Dropped as a trial.
+     - none needed
+   * - Q3
+     - Weights, halo data and beat data on one broadcast bus would let beats meet a command or a halo
+       job, while the locked stall checks count the broadcast root's clock gates by name.
+     - serious
+     - Dropped. The tile's ports and pins stay those of 1.0.
+     - none needed
+   * - Q4
+     - The P3 enables cover 526 flops, and 1.1's enables on 462 flops had already taken the tile from
+       58.0% to 59.1%, so the band would fail with P3 alone.
+     - serious
+     - The P3 tile's starting utilization was measured first (59.4%) and the recovery sized to it;
+       the tile lands at 57.9%.
+     - the floorplan check on the tile that lands; ``runs/tile-area.rst``
+   * - Q5
+     - Hold repair trimmed until the top's sign-off just meets FF hold could leave flat scan-in hold
+       negative, since the flat hierarchy reads 1.5 to 18.5 ps tighter than the tile's view.
+     - serious
+     - The top's hold margin is not lowered, and every kept change that moves hold, the clock tree
+       or the tile is run through flat timing in both modes and corners.
+     - ``checks-timing`` on the release build
+
+Findings of release 1.2
+-----------------------
+
+These came from the trials of release 1.2 (``runs/tile-area.rst``, ``runs/top-cells.rst``,
+``runs/mutants-seed2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The tile with gated broadcast registers has a clock insertion about 20 ps shorter. The top's
+       tree on it came out 78 ps shorter, none of the six leaves nearest the banks of group 3 clocked
+       them within 40 ps of the median, 173 bank write-data pins missed setup after the tree, and
+       the clock stage's repair added 7,901 buffers. The top went from 93,439 to 96,945 cells.
+     - serious
+     - Open. Sixteen candidate leaves left group 3's banks 36 to 44 ps from the median (trial B).
+     - ``runs/top-cells.rst``; ``signoff/pending`` (own-top-cells)
+   * - R2
+     - The port budgets count from the register nearest the mean clock arrival. The flow's session
+       with SS and FF loaded takes one register for both, and sign-off at FF alone one that the
+       clock reaches 6 ps sooner, so the tile's input hold reads 6 ps better in the flow than at
+       sign-off (+9.0 against +3.1 ps into the store from ``rsp_data``).
+     - minor
+     - Measured and left. A hold margin 6 ps higher cost 3,814 buffers in the tile. The top's hold
+       into the tile is judged on the tile's view and by flat timing, not by the tile's budget.
+     - the tile's sign-off hold; ``runs/tile-area.rst``
+   * - R3
+     - The kit's delay cells in the tile's hold repair pad its input paths with delay that grows at
+       SS, so the view asks up to 56 ps more setup at the halo pins, which the top then pays.
+     - minor
+     - The tile keeps plain buffers for hold.
+     - ``runs/tile-area.rst``
+   * - R4
+     - Release 1.1's tile grew by 74 um2, of which its 31 new clock gates were 8.6 um2 and the enables
+       no logic. The rest was synthesis drawing the cells anew for the changed text.
+     - minor
+     - The tile is synthesized at high effort, 2.9% less area at the same estimated slack.
+     - the floorplan check; ``runs/tile-area.rst``
+   * - M1
+     - The design's bench raises ``out_ready`` whether or not ``out_valid`` is high, so an output
+       unit that waits for ``out_ready`` before it offers a beat passed every run (mutant 14 at
+       seed 2).
+     - serious
+     - The probe bench, an extra bench of the top, holds ``out_ready`` low until ``out_valid`` rises.
+     - ``make probe``, ``make probe-bad``; the top's mutant check
+   * - M2
+     - Sign-off tries the top's survivors for equivalence on the flattened top with its twelve tiles,
+       which is killed (-9) at its time-out or when memory runs out.
+     - minor
+     - ``signoff/pending`` row with a ``tool:`` reason; the testbench notes trace each survivor that
+       was not proved.
+     - ``tb/README.rst``, Mutants at seed 2
