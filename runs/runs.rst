@@ -333,6 +333,60 @@ gives the figure was not reached.
      - 0
      - pass
      - 15,863
+   * - `tile-area`_
+     - ``pyr_tile``
+     - ECO stage, broadcast enables and high-effort synthesis (kept)
+     - +41.1
+     - 0
+     - +9.0
+     - 0
+     - 0 router violations
+     - 4,157
+   * - `tile-area`_
+     - ``pyr_tile``
+     - ECO stage, the same with a hold margin of 21 ps (withdrawn)
+     - +38.4
+     - 0
+     - +16.3
+     - 0
+     - 0 router violations
+     - 4,442
+   * - `tile-area`_
+     - ``pyr_tile``
+     - ECO stage, the same with delay cells in hold repair (withdrawn)
+     - +38.6
+     - 0
+     - +13.5
+     - 0
+     - 0 router violations
+     - 4,082
+   * - `top-cells`_ baseline
+     - ``chancel_pyr``
+     - ECO stage on the tile of release 1.2 (kept)
+     - +0.3
+     - 0
+     - +10.2
+     - 6 edges before repair
+     - 0 router violations
+     - 16,907
+   * - `top-cells`_ A
+     - ``chancel_pyr``
+     - clock stage, stopped
+     - -94.4
+     - -735
+     - +10.0
+     -
+     -
+     -
+   * - `top-cells`_ B
+     - ``chancel_pyr``
+     - global route, stopped
+     - -36.8
+     - -160
+     - +10.7
+     - 2 edges before repair
+     -
+     - 15,878 at the clock stage
 
 .. _place-first: place-first.rst
 .. _place-b3536d7: place-b3536d7.rst
@@ -344,3 +398,5 @@ gives the figure was not reached.
 .. _make-signoff: make-signoff.rst
 .. _make-signoff-1.1: make-signoff-1.1.rst
 .. _bench-edge: bench-edge.rst
+.. _tile-area: tile-area.rst
+.. _top-cells: top-cells.rst
