@@ -418,11 +418,13 @@ These came from the trials of release 1.2 (``runs/tile-area.rst``, ``runs/top-ce
      - covered by
    * - R1
      - The tile with gated broadcast registers has a clock insertion about 20 ps shorter. The top's
-       tree on it came out 78 ps shorter, none of the six leaves nearest the banks of group 3 clocked
-       them within 40 ps of the median, 173 bank write-data pins missed setup after the tree, and
-       the clock stage's repair added 7,901 buffers. The top went from 93,439 to 96,945 cells.
+       tree on it came out 78 ps shorter and clocked group 3's banks and request queues 36 to 48 ps
+       after the median, 173 bank write-data pins missed setup after the tree (9 ends missed on the
+       1.1 tile), and the clock stage's repair added 7,901 buffers. The top went from 93,439 to
+       96,945 cells.
      - serious
-     - Open. Sixteen candidate leaves left group 3's banks 36 to 44 ps from the median (trial B).
+     - Open. Sixteen candidate leaves for each bank clock (trial B) and delay ahead of early bank
+       clocks (trial C, none was early) did not change it.
      - ``runs/top-cells.rst``; ``signoff/pending`` (own-top-cells)
    * - R2
      - The port budgets count from the register nearest the mean clock arrival. The flow's session

@@ -387,6 +387,15 @@ gives the figure was not reached.
      - 2 edges before repair
      -
      - 15,878 at the clock stage
+   * - `top-cells`_ C
+     - ``chancel_pyr``
+     - clock stage, stopped
+     - -26.6
+     - -61
+     - +9.5
+     -
+     -
+     -
 
 .. _place-first: place-first.rst
 .. _place-b3536d7: place-b3536d7.rst

@@ -77,13 +77,15 @@ and the repair closed them by sizing alone. On the tile of 1.2 the same flow lef
 after the tree, 173 of them write-data pins of the banks, by up to 118.4 ps. The repair then put in
 7,901 buffers and took out 3,085, and sized 48,520 cells.
 
-The cause is the tile's clock insertion. Its timing view gives the clock pin a tree path of 158.1
-to 187.4 ps at SS (shortest and longest, at the smallest slew) against 176.1 to 209.1 ps for the 1.1
-tile rebuilt here, about 20 ps shorter, since the tile's tree was built anew around the 37 new
-gates. The top's tree came out 78 ps shorter at its earliest register
-(238.9 against 317.0 ps at SS), and of the six leaves nearest each bank of group 3 none clocked it
-within 40 ps of the registers' median arrival (40 to 48 ps from it, against 12 to 16 ps on the 1.1
-tile). The write data from the request queues then missed setup at those banks.
+The only input that differs between the two builds is the tile's timing view, and the tree built
+on it differs. The view gives the tile's clock pin a tree path of 158.1 to 187.4 ps at SS (shortest
+and longest, at the smallest slew) against 176.1 to 209.1 ps for the 1.1 tile rebuilt here, about
+20 ps shorter, since the tile's tree was built anew around the 37 new gates. The top's tree came
+out 78 ps shorter at its earliest register (238.9 against 317.0 ps at SS). The worst end after it
+runs from ``flag_select[0]`` of group 3's request queue, clocked at 460.3 ps, 40 ps after the
+registers' median of 420.4 ps, through 972 ps of write-data select to bank 2 of that group, whose
+clock pin the early reading puts at 432.6 ps: -118.4 ps. The banks of group 3 hung 36 to 48 ps after
+the median, against 12 to 16 ps on the 1.1 tile, and their request queues later still.
 
 The tile's input pins also ask more setup. At SS ``bc_beat_valid`` asks 136 ps more than in 1.1,
 ``bc_cmd_valid`` 74 ps and ``bc_halo_valid`` 42 ps, since each valid now drives the enables of the
@@ -123,6 +125,13 @@ Trials
      - hold buffers 4,056 against 5,526 at the clock stage, but 5,109 against 5,014 on the global
        routes; group 3's banks still 36 to 44 ps from the median; 11 tile scan inputs short of
        setup, where the delay cells of the scan chains cost setup at SS; stopped at global route
+   * - C: up to three buffers ahead of a bank clock that no nearby leaf clocks within 10 ps of the
+       median, and 32 scan enable pins a buffer
+     - -26.6 after the clock stage
+     - +9.5
+     - not counted
+     - no bank was early, so no buffer went in; the clock stage's repair again put in 7,277
+       buffers and ended short of setup; stopped at the clock stage
 
 Trial B's scan_en tree fell from 1,566 to 950 buffers, and its clock-stage hold buffers by 1,470,
 but the delay cells moved the miss onto the scan inputs of the tiles, which are timed in functional
@@ -132,8 +141,8 @@ release, no further trial was run, and the baseline stands for release 1.2.
 Not done
 --------
 
-The bank clock attach was not given candidates beyond the nearest leaves, so group 3's banks could
-not be brought nearer the median. The delay cells were not tried with the scan inputs and bank pins
+The request queues of group 3 and their banks were not given an earlier clock, which the plan
+rules out as a trial here (Q2), so the tree's effect on them stands. The delay cells were not tried with the scan inputs and bank pins
 kept to plain buffers. The route stage's repair still sizes every cell before detailed routing
 (16,075 to 17,000 cells for 462 to 473 failing ends), and the hold buffers it then adds (about
 5,000) were not traced path by path.
