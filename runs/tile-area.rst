@@ -75,8 +75,10 @@ stays at the default.
 Layout
 ------
 
-Whole layouts of the tile on 8 threads, figures of the flow's reports after the ECO stage. Hold is
-read twice: in the flow's session with SS and FF loaded, and at FF alone as sign-off reads it.
+Whole layouts of the tile, figures of the flow's reports after the ECO stage, with cells counted
+without taps and fillers. Hold is read twice: in the flow's session with SS and FF loaded, and at FF
+alone as sign-off reads it. The tile of release 1.1, rebuilt from the same flow, has the 25,905
+cells of its power record and +44.8 and +12.2 ps at sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -87,25 +89,25 @@ read twice: in the flow's session with SS and FF loaded, and at FF alone as sign
      - hold FF (ps), both corners / FF alone
      - cells
      - cell area (um2)
-   * - release 1.1 (power record)
-     - +44.8 at sign-off
-     - +12.2 at sign-off
+   * - release 1.1, rebuilt by this flow
+     - +37.8
+     - +12.6 / +12.6
      - 25,905
-     -
+     - 4,269.9
    * - P3, high effort (kept)
      - +41.1
      - +9.0 / +3.1
-     - 25,439
+     - 24,321
      - 4,157.2
    * - the same with a hold margin of 21 ps
      - +38.4
      - +16.3 / not read
-     - 29,253
+     - 28,135
      - 4,441.9
    * - the same with the kit's delay cells in hold repair
      - +38.6
      - +13.5 / +8.9
-     - 24,873
+     - 23,755
      - 4,082.4
 
 The tightest hold at FF runs from ``rsp_data`` through one port buffer into a word of the store, in
