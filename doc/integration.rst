@@ -205,6 +205,14 @@ and from 255.7 to 318.0 ps at FF, within 5 ps of the views at the same input tra
 9.7 ps). The earliest sink is inside a tile and the latest is the clock pin of a bank. For
 ``ring_clk`` that run reads 4 to 11 ps later than the views.
 
+On the layouts of release 1.2 (ebb5af1, ``runs/clock-insertion-ebb5af1.txt``) the same run puts the
+rising edge of ``clk`` at the sinks from 375.2 to 478.3 ps at SS and from 229.7 to 315.5 ps at FF,
+with a transition of 18.8 and 9.6 ps at the first load. The earliest sink is now a register of a
+request queue at SS and of the output unit at FF, and the latest a return register of bank group 0.
+``ring_clk`` arrives from 142.6 to 162.5 ps at SS and from 81.7 to 92.0 ps at FF.
+The outline, the pins and both abstracts are those of release 1.0 byte for byte. The other figures
+of this document are release 1.0's.
+
 The mean arrival of the rising edge at the block's own registers, which the port budgets below count
 from, was 462.0 ps at SS, 348.7 ps at TT and 285.5 ps at FF for ``clk``, and 134.5, 98.4 and 78.4 ps
 for ``ring_clk`` (sign-off of the top with the release bars at 7f8eaba). The chip balances the
