@@ -6,7 +6,7 @@
 FLOW_BUILD ?= build
 FLOW_THREADS ?= $(or $(THREADS),8)
 FLOW_LEVELS := pyr_tile chancel_pyr
-FLOW_STAGES := floorplan pdn gplace place clock route eco
+FLOW_STAGES := floorplan pdn gplace place clock route eco ports
 FLOW_CORNERS := SS TT FF
 FLOW_HANDOFF_CORNERS := ss tt ff
 FLOW_MODES := func shift
@@ -25,7 +25,7 @@ FLOW_GDS := $(foreach vt,R L SL,$(FLOW_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 flow_env = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS)
 
 # stages that both levels run alike lie in flow/stages, the others in the level's folder
-FLOW_SHARED := place route eco finish views
+FLOW_SHARED := place route eco ports finish views
 flow_script = $(if $(filter $2,$(FLOW_SHARED)),flow/stages/$2.tcl,flow/$1/$2.tcl)
 flow_inputs = $(call flow_script,$1,$2) flow/$1/setup.tcl $(FLOW_LIB)
 
@@ -73,7 +73,8 @@ $(call flow_stage,$1,place,place.odb,$(FLOW_BUILD)/$1/gplace.odb $(FLOW_STAGE_IN
 $(call flow_stage,$1,clock,clock.odb,$(FLOW_BUILD)/$1/place.odb $(FLOW_STAGE_INPUTS_$1))
 $(call flow_stage,$1,route,route.odb,$(FLOW_BUILD)/$1/clock.odb $(FLOW_STAGE_INPUTS_$1))
 $(call flow_stage,$1,eco,eco.odb,$(FLOW_BUILD)/$1/route.odb $(FLOW_STAGE_INPUTS_$1))
-$(call flow_stage,$1,finish,final/$1.odb,$(FLOW_BUILD)/$1/eco.odb $(FLOW_STAGE_INPUTS_$1))
+$(call flow_stage,$1,ports,ports.odb,$(FLOW_BUILD)/$1/eco.odb $(FLOW_STAGE_INPUTS_$1))
+$(call flow_stage,$1,finish,final/$1.odb,$(FLOW_BUILD)/$1/ports.odb $(FLOW_STAGE_INPUTS_$1))
 
 $(FLOW_BUILD)/$1/stamps/gds.sha: $(FLOW_BUILD)/$1/final/$1.odb $(FLOW_GDS_INPUTS_$1) FORCE
 	$$(call content_stamp,flow/lib/gds.py $(FLOW_BUILD)/$1/final/$1.def $(FLOW_GDS_INPUTS_$1),$(FLOW_LEFS) $(FLOW_GDS))

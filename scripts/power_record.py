@@ -14,7 +14,7 @@ import netlist  # noqa: E402
 
 TOP = "chancel_pyr"
 TILE = "pyr_tile"
-STAGES = ["floorplan", "pdn", "gplace", "place", "clock", "route", "eco", "final"]
+STAGES = ["floorplan", "pdn", "gplace", "place", "clock", "route", "eco", "ports", "final"]
 STAGE_NAMES = {
     "floorplan": "synthesis",
     "pdn": "power grid",
@@ -23,6 +23,7 @@ STAGE_NAMES = {
     "clock": "clock stage",
     "route": "route-stage repair",
     "eco": "eco stage",
+    "ports": "port hold stage",
     "final": "finish",
 }
 SUMMARIES = {"place": "place", "clock": "clock", "final": "finish"}
@@ -809,7 +810,7 @@ def main():
             if listed != counted:
                 fail(f"{level} {stage}: the DEF holds {counted} cells, its summary {listed}")
     inserted_lines = {level: {stage: read_inserted(args.build / level / "logs" / f"{stage}.log")
-                              for stage in ("gplace", "place", "clock", "route", "eco")}
+                              for stage in ("gplace", "place", "clock", "route", "eco", "ports")}
                       for level in (TOP, TILE)}
 
     # levels
@@ -1020,7 +1021,7 @@ def main():
         if sentences:
             lines.append(" ".join(sentences))
             lines.append("")
-        logged = [line for stage in ("gplace", "place", "clock", "route", "eco")
+        logged = [line for stage in ("gplace", "place", "clock", "route", "eco", "ports")
                   for line in inserted_lines[level][stage]]
         if logged:
             lines.append("The stage logs report these insertions. They do not add up to the columns above, which "
@@ -1028,7 +1029,7 @@ def main():
             lines.append("")
             lines.append("::")
             lines.append("")
-            for stage in ("gplace", "place", "clock", "route", "eco"):
+            for stage in ("gplace", "place", "clock", "route", "eco", "ports"):
                 for line in inserted_lines[level][stage]:
                     lines.append(f"   {stage}: {line}")
             lines.append("")

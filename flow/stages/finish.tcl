@@ -2,7 +2,7 @@ set level $::env(FLOW_LEVEL)
 source [file join [file dirname [file normalize [info script]]] .. $level setup.tcl]
 
 set ::clock_tree_built 1
-open_stage eco $clock_corners
+open_stage ports $clock_corners
 
 # database, DEF and netlist before any extraction, which would drop the router's patches
 set final_dir [file join $build_dir final]
