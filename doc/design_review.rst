@@ -447,6 +447,16 @@ These came from the trials of release 1.2 (``runs/tile-area.rst``, ``runs/top-ce
      - minor
      - The tile is synthesized at high effort, 2.9% less area at the same estimated slack.
      - the floorplan check; ``runs/tile-area.rst``
+   * - R5
+     - The top built with the flow of release 1.1 on the new tile failed flat timing in shift mode by
+       -0.6 ps of hold at FF, from ``u_output.u_out.q[93]`` to ``out_data[93]``, in the ``make
+       signoff`` run of ebb5af1 (functional mode +2.6 ps). The flow's repairs read SS and FF
+       together, where the port budgets count from a register other than the one taken at FF
+       alone, as in R2.
+     - serious
+     - A ports stage after the ECO stage reads FF alone and pads port paths short of 2 ps. On the
+       trial build flat timing passed in both modes with +10.2 ps of FF hold (87fd95b).
+     - ``checks-timing``; the ports stage's log
    * - M1
      - The design's bench raises ``out_ready`` whether or not ``out_valid`` is high, so an output
        unit that waits for ``out_ready`` before it offers a beat passed every run (mutant 14 at
