@@ -19,15 +19,15 @@ chancel_pyr,wire_length_um,2.34978e+06
 pyr_tile,bench_frame_cycles,1909
 pyr_tile,bench_lanes,2
 pyr_tile,bench_superblock_tail_cycles,3619
-pyr_tile,cell_area_um2,4237.34
+pyr_tile,cell_area_um2,4124.61
 pyr_tile,core_area_um2,6286.14
 pyr_tile,die_area_um2,6463.37
 pyr_tile,excepted_endpoints,0
 pyr_tile,exceptions,4
-pyr_tile,hold_slack_ns,0.012187
+pyr_tile,hold_slack_ns,0.004244
 pyr_tile,period_ns,0.943
-pyr_tile,power_mw,5.06573
-pyr_tile,setup_slack_ns,0.044795
-pyr_tile,synth_cells,20706
-pyr_tile,timed_endpoints,22534
-pyr_tile,wire_length_um,154028
+pyr_tile,power_mw,4.14931
+pyr_tile,setup_slack_ns,0.047378
+pyr_tile,synth_cells,19480
+pyr_tile,timed_endpoints,22608
+pyr_tile,wire_length_um,155855
