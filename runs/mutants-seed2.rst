@@ -159,6 +159,42 @@ that carries a command, and so takes each new value one edge late. In a copy of 
 every output of the twelve runs moved as without it. The other survivor is the constant of
 ``state <= ABORT_BLOCK``, the sequencer's ``ABORT_BLOCK`` state in ``tb/README.rst`` (Limits).
 
+Second try
+----------
+
+On 2026-12-21 the same check ran again at 7d15ed2, with signoff 1.6d, as ``signoff run
+signoff/chancel_pyr.toml --only bench,coverage,mutants -j 4 --seed 2``, beside a layout run of
+another clone. Its address space was capped at 28 GiB (``ulimit -v``), so that the layout run beside
+it could not be killed for memory. The bench and coverage checks passed as before. The proof step
+was the same Yosys command on the flattened top, and grew as in the first runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seconds
+     - resident memory
+   * - 104
+     - 7.2 GiB
+   * - 207
+     - 13.3 GiB
+   * - 308
+     - 19.6 GiB
+   * - 404
+     - 26.0 GiB, the last sample
+   * - 409
+     - gone: ``std::bad_alloc`` in ``techmap``, at the cap
+
+Sign-off's verdict and note::
+
+    FAIL  mutants      1 of 2 items passed, 1375 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+            note: survivors were not tried for equivalence: yosys exited with -6: what():  std::bad_alloc
+
+The survivors are the same five (1, 5, 16, 20, 28). The growth rate, about 4 GiB a minute up to
+techmap, is that of the first runs, which reached 39.3 GiB without the cap and were killed, so the
+cap did not change the outcome: the proof step still cannot run at the top's size on this machine,
+and the ``tool:`` row stays in ``signoff/pending``.
+
 Unchecked
 ---------
 
