@@ -457,6 +457,16 @@ These came from the trials of release 1.2 (``runs/tile-area.rst``, ``runs/top-ce
      - A ports stage after the ECO stage reads FF alone and pads port paths short of 2 ps. On the
        trial build flat timing passed in both modes with +10.2 ps of FF hold (87fd95b).
      - ``checks-timing``; the ports stage's log
+   * - R6
+     - Sign-off's clock skew figure of the top is 119.8 ps in release 1.2 against 44.9 ps in 1.1. It
+       is read over the 20,949 clock pins of the top's tree, the flops', the banks' and the tiles'
+       clock pins; the top's tree on the new tile spreads the top's own flops alone from 375.2 to
+       478.3 ps at SS. Which pins bound the 119.8 ps was not read out.
+     - minor
+     - Measured and left: no sign-off bar reads the figure, and the specification's skew across the
+       hierarchy, measured flat over every flop and bank, is 84.2 ps at SS and 76.2 ps at FF
+       against 100. Its cause is the tree of finding R1.
+     - ``checks-timing``; ``runs/clock-insertion-ebb5af1.txt``; ``runs/make-signoff-1.2.rst``
    * - M1
      - The design's bench raises ``out_ready`` whether or not ``out_valid`` is high, so an output
        unit that waits for ``out_ready`` before it offers a beat passed every run (mutant 14 at

@@ -362,6 +362,13 @@ with the release bars (7f8eaba) measured 1.15% (8.06 mV) on ``VDD`` and 1.14% (7
 at the top, and 0.15% (1.08 mV) and 0.16% (1.09 mV) in the tile, so the block's drop below its M9
 pins comes to at most 1.31%. The chip's grid and bumps above M9 are outside these figures.
 
+Release 1.2 draws less. Its whole sign-off runs on the build of ``make signoff`` from 7d15ed2
+(``runs/make-signoff-1.2.rst``, ``runs/power-1.2.rst``) record 209.68 mW for the block on the same
+run and corner: the top's own cells 29.96 mW (42.8 mA), twelve tiles at 4.149 mW each 49.79 mW
+(71.1 mA) and the banks' stand-in 129.93 mW (185.6 mA), 299.5 mA in all. The drop there is 1.16%
+(8.10 mV) on ``VDD`` and 1.15% (8.07 mV) on ``VSS`` at the top, and 0.13% (0.90 mV) and 0.14%
+(0.97 mV) in the tile, at most 1.30% below the M9 pins.
+
 Test
 ----
 

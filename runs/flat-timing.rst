@@ -1,12 +1,32 @@
 Flat timing in both modes
 =========================
 
+Release 1.2
+-----------
+
+The routed hierarchy of release 1.2 was timed by the ``checks`` step of its ``make signoff`` run, from a
+fresh clone of 7d15ed2 (``runs/make-signoff-1.2.rst``). ``runs/flat-timing-tables.rst`` holds its
+tables, written from that run's logs by ``scripts/checks/flat_table.py``, the generator that
+``make -f tools/checks.mk checks-timing-table`` calls::
+
+  FLAT-TIMING PASS ss setup 0.3, ss hold 30.2, ff setup 223.4, ff hold 10.2, skew ss 84.2 ff 76.2 ps; func mode, parasitics extracted, clocks propagated
+  FLAT-TIMING PASS ss setup 752.1, ss hold 30.2, ff setup 849.1, ff hold 10.2, skew ss 84.2 ff 76.2 ps; shift mode, parasitics extracted, clocks propagated
+  flat-timing: group worst scan_in ff hold 30.4 ps in g_tile[6].u_tile, scan_in[9] to g_tile[6].u_tile/beat_data_q[16]$_DFFE_PP_/SI
+
+The ports stage (finding R5) took the worst FF hold from -0.6 ps at ``out_data[93]`` in the first run
+of ebb5af1 to +10.2 ps. Against release 1.1 the functional setup is 0.2 ps wider, the FF hold 0.4 ps
+wider and the scan-in hold 7.4 ps wider; the skew over the hierarchy rose from 69.4 and 56.3 ps to
+84.2 and 76.2 ps with the top's tree on the new tile (finding R1). The tables of release 1.1 are in
+the history of the generated file.
+
+.. include:: flat-timing-tables.rst
+
 Release 1.1
 -----------
 
 The routed hierarchy of release 1.1 (layouts of fa99e1d, rebuilt by its ``make signoff``) was timed
 by the checks at 5d2e744, whose functional and shift constraints count the port budgets from the
-register of the top's own timing (finding P6). ``runs/flat-timing-tables.rst`` holds its tables::
+register of the top's own timing (finding P6). ``runs/flat-timing-tables.rst`` held its tables until release 1.2::
 
   make -f tools/checks.mk checks-timing-table LAYOUT_COMMIT=fa99e1d CHECKS_DIR=build/checks \
     CHECKS_BUILD=build CHECKS_THREADS=4
@@ -117,7 +137,6 @@ and not in the parasitics::
     TOP_SPEF=/var/cache/chancel-pyr/so_top_release/parasitics/SS.spef \
     TILE_SPEF=/var/cache/chancel-pyr/so_tile_release/parasitics/SS.spef
 
-.. include:: flat-timing-tables.rst
 
 Not checked
 ~~~~~~~~~~~

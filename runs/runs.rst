@@ -396,6 +396,24 @@ gives the figure was not reached.
      -
      -
      -
+   * - `make-signoff-1.2`_
+     - ``pyr_tile``
+     - whole sign-off, release 1.2
+     - +47.4
+     - 0
+     - +4.2
+     - 0
+     - pass
+     - 4,125
+   * - `make-signoff-1.2`_
+     - ``chancel_pyr``
+     - whole sign-off, release 1.2
+     - +6.6
+     - 0
+     - +10.0
+     - 0
+     - pass
+     - 16,351
 
 .. _place-first: place-first.rst
 .. _place-b3536d7: place-b3536d7.rst
@@ -409,3 +427,4 @@ gives the figure was not reached.
 .. _bench-edge: bench-edge.rst
 .. _tile-area: tile-area.rst
 .. _top-cells: top-cells.rst
+.. _make-signoff-1.2: make-signoff-1.2.rst
