@@ -281,8 +281,10 @@ release 1.1.
        the tile's mutant check then fails with no mutant on, since in the simulation of the RTL as
        Yosys reads it the load enable sees ``bc_cmd_valid`` a cycle apart from ``cmd_valid_q``.
      - serious
-     - None: the fix needs a bench change, and the 10% power target stays open with 2.1% reached.
-     - ``signoff/pending`` (own-power-target)
+     - None at release 1.1: the fix needed a bench change, and the 10% power target stayed open with
+       2.1% reached. Release 1.2 makes the change on the sound bench (d761bf6); the design's own power
+       is 12.7% below release 1.0's and the pending row is gone.
+     - ``runs/power-1.2.rst``; the tile's mutant check
    * - P4
      - The top clocked its tile-side registers about 50 ps (FF) after the tiles' own flops, so the
        tile outputs took 4,274 hold buffers.
