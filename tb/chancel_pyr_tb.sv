@@ -220,6 +220,12 @@ module chancel_pyr_tb;
   longint ready_block_from;
   int ready_block_until_out;
 
+  // the latest super-block must see irq low once it has started and every earlier result has left
+  int done_watch;
+  bit done_watch_armed;
+  bit done_watch_low;
+  longint done_watch_from;
+
   // ring side state
   longint ring_cycle;
   longint ring_last_progress;
@@ -548,6 +554,10 @@ module chancel_pyr_tb;
     flags_changed_at = 0;
     ready_block_from = -1;
     ready_block_until_out = 0;
+    done_watch = -1;
+    done_watch_armed = 1'b0;
+    done_watch_low = 1'b0;
+    done_watch_from = 0;
 
     ring_cycle = 0;
     ring_last_progress = 0;
@@ -620,6 +630,14 @@ module chancel_pyr_tb;
     flags_changed_at = $realtime + 2 * period_ns;
   endfunction
 
+  // result beats of the super-blocks completed before the watched one
+  function automatic int beats_before_watch();
+    int earlier;
+    earlier = complete_count;
+    if (done_watch >= 0 && outcome[done_watch] == COMPLETE) earlier--;
+    return earlier * SUPERBLOCK_BEATS;
+  endfunction
+
   // 0 or 1 where the flag is known at this sample, 2 otherwise
   function automatic int done_known();
     if (done_ambiguous || cycle <= done_free_until) return 2;
@@ -662,6 +680,10 @@ module chancel_pyr_tb;
     discarding = 1'b0;
     clear_tiles();
     event_clear();
+    done_watch = superblock_index;
+    done_watch_armed = (out_count >= beats_before_watch());
+    done_watch_low = 1'b0;
+    done_watch_from = cycle + 1;
   endtask
 
   task automatic abandon(input string reason, input int number);
@@ -785,6 +807,7 @@ module chancel_pyr_tb;
       fail($sformatf("irq is low with done %0d and error %0d", flag_done, flag_error));
     if (done_state == 0 && error_state == 0 && irq !== 1'b0)
       fail("irq is high with neither done nor error");
+    if (done_watch_armed && cycle >= done_watch_from && irq === 1'b0) done_watch_low = 1'b1;
   endtask
 
   task automatic sample_core();
@@ -827,7 +850,18 @@ module chancel_pyr_tb;
         if (tail > tail_cycles_max) tail_cycles_max = tail;
         $display("super-block %0d output done at clk cycle %0d, %0d cycles after its last beat",
                  index, cycle, tail);
+        // irq must have told this super-block's done from the one before
+        if (index == done_watch && !done_watch_low)
+          fail($sformatf("irq stayed high from the start of super-block %0d, once the results before it had left, to its last output beat",
+                         index));
         event_done();
+        if (index == done_watch) begin
+          done_watch = -1;
+          done_watch_armed = 1'b0;
+        end else if (done_watch >= 0 && !done_watch_armed && out_count >= beats_before_watch()) begin
+          done_watch_armed = 1'b1;
+          done_watch_from = cycle + 1;
+        end
       end
     end
 

@@ -141,10 +141,10 @@ module chancel_pyr
   logic start_taken;
   logic aborting;
   logic abort_done;
-  logic result_read;
   logic superblock_done;
   logic queue_valid;
   logic [BEAT_BITS-1:0] queue_head;
+  logic queue_park;
   logic dispatch;
 
   pyr_input u_input (
@@ -162,13 +162,13 @@ module chancel_pyr
     .start_taken(start_taken),
     .aborting(aborting),
     .abort_done(abort_done),
-    .result_read(result_read),
     .superblock_done(superblock_done),
     .done_flag(done_flag),
     .error_flag(error_flag),
     .irq(irq_reg),
     .head_valid(queue_valid),
     .head_data(queue_head),
+    .head_park(queue_park),
     .dispatch(dispatch)
   );
 
@@ -188,10 +188,11 @@ module chancel_pyr
     .stall(stall),
     .head_valid(queue_valid),
     .head_data(queue_head),
+    .head_park(queue_park),
     .block(dispatch_block),
     .credit_reset(abort_done),
     .beat_credit(beat_credit),
-    .fire(dispatch),
+    .take(dispatch),
     .bc_beat_valid(bc_beat_valid),
     .bc_beat_data(bc_beat_data)
   );
@@ -299,7 +300,6 @@ module chancel_pyr
     .out_valid(out_valid_reg),
     .out_ready(out_ready),
     .out_data(out_data),
-    .result_read(result_read),
     .superblock_done(superblock_done)
   );
 

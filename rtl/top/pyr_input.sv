@@ -15,13 +15,13 @@ module pyr_input
   input  logic start_taken,
   output logic aborting,
   input  logic abort_done,
-  input  logic result_read,
   input  logic superblock_done,
   output logic done_flag,
   output logic error_flag,
   output logic irq,
   output logic head_valid,
   output logic [BEAT_BITS-1:0] head_data,
+  output logic head_park,
   input  logic dispatch
 );
 
@@ -105,6 +105,82 @@ module pyr_input
     end
   end
 
+  // how far each tile runs ahead: the frames it has sent in full, against the fewest of any tile;
+  // a tile that has all F = 8 frames wraps its next frame to 0 and counts as 8. beats counts a
+  // tile's beats of its open frame, up to three.
+  logic [1:0] beats [TILES];
+  logic [3:0] sent [TILES];
+  logic [3:0] fewest;
+  logic [TILES-1:0] ahead;
+  logic [TILES-1:0] far_ahead;
+  logic tile_ahead;
+  logic tile_far_ahead;
+  logic [1:0] tile_beats;
+  logic extra_used;
+  logic [3:0] extra_frame;
+  logic extra_taken;
+  logic run_ahead;
+  logic park;
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      sent[t] = {finished[t] && next_frame[t] == 3'd0, next_frame[t]};
+    end
+    fewest = fewest_sent(sent);
+    for (int t = 0; t < TILES; t++) begin
+      ahead[t] = sent[t] != fewest;
+      far_ahead[t] = sent[t] > fewest + 4'd1;
+    end
+  end
+
+  // the least of the twelve counts, as a tree
+  function automatic logic [3:0] fewest_sent(input logic [3:0] counts [TILES]);
+    logic [3:0] pairs [6];
+    logic [3:0] triples [2];
+    for (int p = 0; p < 6; p++) begin
+      pairs[p] = counts[2 * p] < counts[2 * p + 1] ? counts[2 * p] : counts[2 * p + 1];
+    end
+    for (int p = 0; p < 2; p++) begin
+      triples[p] = pairs[3 * p] < pairs[3 * p + 1] ? pairs[3 * p] : pairs[3 * p + 1];
+      triples[p] = triples[p] < pairs[3 * p + 2] ? triples[p] : pairs[3 * p + 2];
+    end
+    return triples[0] < triples[1] ? triples[0] : triples[1];
+  endfunction
+
+  always_comb begin
+    tile_ahead = 1'b0;
+    tile_far_ahead = 1'b0;
+    tile_beats = 2'd0;
+    for (int t = 0; t < TILES; t++) begin
+      if (tile == 4'(t)) begin
+        tile_ahead = ahead[t];
+        tile_far_ahead = far_ahead[t];
+        tile_beats = beats[t];
+      end
+    end
+  end
+
+  // until every tile has sent frame f, a tile may send two beats of frame f + 1 and none of a later
+  // frame, and one tile a third beat of frame f + 1; that beat is marked to wait beside the queue,
+  // so that it blocks no beat behind it
+  assign extra_taken = extra_used && extra_frame == fewest;
+  assign park = !first && tile_ahead && tile_beats == 2'd2;
+  assign run_ahead = first ? tile_far_ahead : tile_ahead && (tile_beats == 2'd3 || (park && extra_taken));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || begin_superblock) begin
+      extra_used <= 1'b0;
+    end else if (accept && park) begin
+      extra_used <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && park) begin
+      extra_frame <= fewest;
+    end
+  end
+
   logic active;
   logic discarding;
   logic tail;
@@ -121,7 +197,8 @@ module pyr_input
                     || (!first && !tile_open)
                     || (first && tile_open)
                     || (first && (start != (tile_next == 3'd0)))
-                    || (first && tile_finished);
+                    || (first && tile_finished)
+                    || run_ahead;
 
   assign check = beat_valid && !aborting;
 
@@ -151,18 +228,28 @@ module pyr_input
       finished <= '0;
       for (int t = 0; t < TILES; t++) begin
         next_frame[t] <= 3'd0;
+        beats[t] <= 2'd0;
       end
     end else if (begin_superblock) begin
       open <= TILES'(!last);
       finished <= TILES'(last && frames == 3'd0);
       for (int t = 0; t < TILES; t++) begin
         next_frame[t] <= 3'd0;
+        beats[t] <= 2'd0;
       end
       next_frame[0] <= 3'(last);
+      beats[0] <= last ? 2'd0 : 2'd1;
     end else if (accept) begin
       for (int t = 0; t < TILES; t++) begin
         if (tile == 4'(t)) begin
           open[t] <= !last;
+          if (last) begin
+            beats[t] <= 2'd0;
+          end else if (first) begin
+            beats[t] <= 2'd1;
+          end else if (beats[t] != 2'd3) begin
+            beats[t] <= beats[t] + 2'd1;
+          end
           if (last) begin
             next_frame[t] <= next_frame[t] + 3'd1;
           end
@@ -200,7 +287,7 @@ module pyr_input
       active_next = 1'b0;
       tail_next = 1'b1;
     end
-    if (result_read) begin
+    if (superblock_done) begin
       tail_next = 1'b0;
     end
   end
@@ -289,8 +376,10 @@ module pyr_input
   assign flush = abort_done && advance;
   assign head_valid = count != '0;
 
+  logic [BEAT_BITS:0] queue_head;
+
   pyr_queue #(
-    .WIDTH(BEAT_BITS),
+    .WIDTH(BEAT_BITS + 1),
     .DEPTH(DEPTH)
   ) u_queue (
     .clk(clk),
@@ -298,11 +387,14 @@ module pyr_input
     .scan_en(scan_en),
     .flush(flush),
     .push(push),
-    .push_data(beat),
+    .push_data({accept && park, beat}),
     .pop(pop),
     .count(count),
-    .head(head_data)
+    .head(queue_head)
   );
+
+  assign head_data = queue_head[BEAT_BITS-1:0];
+  assign head_park = queue_head[BEAT_BITS];
 
   assign count_next = flush ? '0 : (COUNT_BITS + 1)'(count) + (COUNT_BITS + 1)'(push) - (COUNT_BITS + 1)'(pop);
 

@@ -21,7 +21,6 @@ module pyr_output
   output logic out_valid,
   input  logic out_ready,
   output logic [OUT_BITS-1:0] out_data,
-  output logic result_read,
   output logic superblock_done
 );
 
@@ -176,21 +175,6 @@ module pyr_output
       outstanding <= outstanding + READ_COUNT_BITS'(issue) - READ_COUNT_BITS'(consume);
     end
   end
-
-  // the result has been read once its last read has been granted
-  logic result_pending;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result_pending <= 1'b0;
-    end else if (take_job) begin
-      result_pending <= !job_halo;
-    end else if (result_read) begin
-      result_pending <= 1'b0;
-    end
-  end
-
-  assign result_read = result_pending && issued_all && !pending;
 
   // read data, at most one group a cycle
   logic [WORD_BITS-1:0] returned;
