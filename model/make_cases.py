@@ -223,6 +223,33 @@ def ring_write():
     return parts
 
 
+def lead_frame(leads):
+    # leads maps a tile to the number of its frame 1 beats moved up to follow its own frame 0
+    def edit(beats):
+        for tile, count in sorted(leads.items()):
+            numbers = [n for n, beat in enumerate(beats) if pm.beat_header(beat)[0] == tile]
+            opening = numbers.index(find_beat(beats, tile, first=1, occurrence=1))
+            moved = numbers[opening:opening + count]
+            position = numbers[opening - 1] + 1
+            rest = [beat for n, beat in enumerate(beats) if n not in moved]
+            beats = rest[:position] + [beats[n] for n in moved] + rest[position:]
+        return beats
+    return edit
+
+
+def run_ahead():
+    images = []
+    for frame in range(2):
+        image = np.zeros((ROWS, COLUMNS), dtype=np.int64)
+        for tile in range(pm.TILES):
+            tile_view(image, tile)[:] = 100 + 300 * tile + 40 * frame
+        images.append(image)
+    flat = Part(images, config(2, (0x100, 0x0c0)), order="tile", edit=lead_frame({0: 3}))
+    moving = plain(1212, 1)[0]
+    moving.edit = lead_frame({3: 2, 7: 3})
+    return [flat, moving]
+
+
 def insert_after(position, beat):
     def edit(beats):
         return beats[:position] + [beat] + beats[position:]
@@ -289,6 +316,7 @@ CASES = {
     "ring_reset": (ring_reset, ()),
     "ring_write": (ring_write, ()),
     "malformed": (malformed, ()),
+    "run_ahead": (run_ahead, ()),
 }
 
 

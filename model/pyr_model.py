@@ -282,6 +282,9 @@ class InputUnit:
         self.next_frame = [0] * TILES
         self.stream = [0] * TILES
         self.stream_bits = [0] * TILES
+        self.frame_beats = [0] * TILES
+        # one tile may send a third beat ahead of the lowest frame, once for each lowest frame
+        self.third_beat_frame = None
 
     def start(self, number):
         index = len(self.superblocks)
@@ -304,6 +307,21 @@ class InputUnit:
         if first and self.next_frame[tile] >= self.current.frames:
             # a frame past the super-block's count
             return "frame beyond the super-block's count"
+        return self.check_run_ahead(tile, first)
+
+    def check_run_ahead(self, tile, first):
+        frame = self.next_frame[tile]
+        lowest = min(self.next_frame)
+        if frame == lowest:
+            return None
+        if first:
+            if frame > lowest + 1:
+                return "first beat two frames ahead"
+            return None
+        if self.frame_beats[tile] >= 3:
+            return "fourth beat of a frame ahead"
+        if self.frame_beats[tile] == 2 and self.third_beat_frame == frame:
+            return "second third beat of a frame ahead"
         return None
 
     def beat(self, number, beat):
@@ -330,8 +348,12 @@ class InputUnit:
             self.open[tile] = True
             self.stream[tile] = 0
             self.stream_bits[tile] = 0
+            self.frame_beats[tile] = 0
         self.stream[tile] |= (beat >> HEADER_BITS) << self.stream_bits[tile]
         self.stream_bits[tile] += PAYLOAD_BITS
+        self.frame_beats[tile] += 1
+        if self.frame_beats[tile] == 3 and self.next_frame[tile] > min(self.next_frame):
+            self.third_beat_frame = self.next_frame[tile]
         if not last:
             return
 

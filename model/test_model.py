@@ -274,6 +274,42 @@ class StreamErrors(unittest.TestCase):
         self.assertEqual(pm.expected_output(superblocks), self.good[0].out)
 
 
+class RunAhead(unittest.TestCase):
+    def setUp(self):
+        rng = np.random.default_rng(4)
+        self.images = make_cases.moving_scenes(rng, [0x100, 0x100], noise=2.0)
+        self.configs = {0: [(pm.FRAMES, 1)]}
+        self.good = pm.run(pe.encode_superblock(self.images), self.configs)
+
+    def run_leads(self, order, leads):
+        beats = make_cases.lead_frame(leads)(pe.encode_superblock(self.images, order))
+        return pm.run(beats, self.configs)[0]
+
+    def test_leads_decode_as_the_stated_order(self):
+        for order, leads in (("tile", {0: 3}), ("first-block", {3: 2, 7: 3})):
+            superblock = self.run_leads(order, leads)
+            self.assertEqual(superblock.outcome, "complete", leads)
+            self.assertEqual(superblock.out, self.good[0].out, leads)
+
+    def test_fourth_beat_ahead(self):
+        superblock = self.run_leads("tile", {0: 4})
+        self.assertEqual(superblock.outcome, "abandoned")
+        self.assertEqual(superblock.error, "fourth beat of a frame ahead")
+
+    def test_second_third_beat_ahead(self):
+        superblock = self.run_leads("tile", {0: 3, 1: 3})
+        self.assertEqual(superblock.outcome, "abandoned")
+        self.assertEqual(superblock.error, "second third beat of a frame ahead")
+
+    def test_first_beat_two_frames_ahead(self):
+        # tile 0 sends frames 0 and 1 as one beat each, then opens frame 2
+        beats = [pe.make_beat(0, 1, 1, 1, 0), pe.make_beat(0, 1, 1, 0, 0), pe.make_beat(0, 1, 0, 0, 0)]
+        superblock = pm.run(beats, {0: [(pm.FRAMES, 2)]})[0]
+        self.assertEqual(superblock.outcome, "abandoned")
+        self.assertEqual(superblock.error, "first beat two frames ahead")
+        self.assertEqual(superblock.error_beat, 2)
+
+
 class StreamLength(unittest.TestCase):
     def test_extra_beats_are_ignored(self):
         rng = np.random.default_rng(2)

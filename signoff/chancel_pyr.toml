@@ -77,7 +77,7 @@ reason = "the ring holds its configuration registers still while the copy reques
 [[extra_bench]]
 top = "chancel_pyr_tb"
 files = ["tb/chancel_pyr_tb.sv", "tb/stall_checks.sv"]
-plusargs = ["+test=conflicts", "+test=extremes", "+test=interleave"]
+plusargs = ["+test=conflicts", "+test=extremes", "+test=interleave", "+test=run_ahead"]
 
 # the design's bench with a sink that raises out_ready only after it sees out_valid, which the
 # interface allows; an output unit that waits for out_ready before it offers a beat hangs here

@@ -53,7 +53,7 @@ reason = "bit 7 of the command is reserved and bit 6 of a beat (start of a super
 [[extra_bench]]
 top = "chancel_pyr_tb"
 files = ["rtl/pyr_pkg.sv", "rtl/lib/*.sv", "rtl/tile/*.sv", "rtl/top/*.sv", "tb/chancel_pyr_tb.sv", "tb/stall_checks.sv"]
-plusargs = ["+test=conflicts", "+test=extremes", "+test=interleave"]
+plusargs = ["+test=conflicts", "+test=extremes", "+test=interleave", "+test=run_ahead"]
 
 # the tile alone, with read data held back across pass ends and aborts
 [[extra_bench]]

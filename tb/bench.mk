@@ -14,7 +14,7 @@ BENCH_CHECKS ?= tb/stall_checks.sv
 
 BENCH_PERIOD_NS ?= 0.943
 BENCH_RUNS ?= workload extremes tile_order identity backtoback conflicts backpressure \
-              core_reset ring_reset ring_write malformed interleave
+              core_reset ring_reset ring_write malformed interleave run_ahead
 
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
