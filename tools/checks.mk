@@ -307,17 +307,21 @@ checks-timing-bad:
 	  { echo "BAD-INPUT FAIL flat timing did not name the slow chain crossing in shift mode"; exit 1; }
 	@echo "BAD-INPUT PASS flat timing failed a late tile clock, a slow broadcast path and a slow chain crossing in shift mode, and passed both small hierarchies"
 
-# starting utilization of the tile and the top's channels, by the floorplan check
+# the floorplan and scan check of each level's latest layout; the tile's line gives its starting
+# utilization and the top's its widest channel, and any failed item fails the target
 checks_def = $(firstword $(wildcard $(addprefix $(CHECKS_BUILD)/$1/,final/$1.def route.def clock.def place.def)))
 TILE_DEF ?= $(call checks_def,pyr_tile)
 TOP_DEF ?= $(call checks_def,chancel_pyr)
 TILE_FLOORPLAN_DEF ?= $(CHECKS_BUILD)/pyr_tile/floorplan.def
+TILE_SETUP ?= flow/pyr_tile/setup.tcl
 FLOORPLAN_BUILD ?= $(CHECKS_BUILD)
 
-# $(call floorplan_item,LOG,ITEM,NAME,PASS_TEXT,FAIL_TEXT)
-define floorplan_item
-	if grep -q '^pass $2$$' $1; then echo "$3 PASS $4"; \
-	else grep -h -A3 '^FAIL $2' $1; echo "$3 FAIL $5"; exit 1; fi
+# $(call floorplan_verdict,LOG,STATUS,NAME,PASS_TEXT,FAIL_TEXT)
+define floorplan_verdict
+	if [ $2 -eq 0 ] && grep -q '^pass scan chains$$' $1 && ! grep -q '^FAIL' $1; then \
+	  echo "$3 PASS $4, every item of the floorplan and scan check passed"; \
+	else grep -h -A3 '^FAIL' $1; grep -h -A3 '^Traceback' $1 | tail -4; \
+	  echo "$3 FAIL $5, the floorplan and scan check exited with $2, see $1"; exit 1; fi
 endef
 
 comma := ,
@@ -327,35 +331,60 @@ comma := ,
 checks-utilization:
 	@mkdir -p $(CHECKS_DIR)/floorplan
 	@test -n "$(TILE_DEF)" || { echo "UTILIZATION FAIL no placed DEF of pyr_tile"; exit 1; }
-	@-$(PYTHON) scripts/check_floorplan.py --level pyr_tile --setup flow/pyr_tile/setup.tcl \
+	@$(PYTHON) scripts/check_floorplan.py --level pyr_tile --setup $(TILE_SETUP) \
 	  --def $(TILE_DEF) --start-def $(TILE_FLOORPLAN_DEF) --build $(FLOORPLAN_BUILD) \
-	  > $(CHECKS_DIR)/floorplan/pyr_tile.log 2>&1
-	@share=$$(grep -m1 'of rows:' $(CHECKS_DIR)/floorplan/pyr_tile.log | sed 's/.*: //'); \
-	$(call floorplan_item,$(CHECKS_DIR)/floorplan/pyr_tile.log,starting utilization,UTILIZATION,$${share:-unknown} of the tile's rows at the floorplan$(comma) 55% to 58.5% of the frozen outline,$${share:-unknown} of the tile's rows at the floorplan$(comma) 55% to 58.5% of the frozen outline)
+	  > $(CHECKS_DIR)/floorplan/pyr_tile.log 2>&1; status=$$?; \
+	share=$$(grep -m1 'of rows:' $(CHECKS_DIR)/floorplan/pyr_tile.log | sed 's/.*: //'); \
+	$(call floorplan_verdict,$(CHECKS_DIR)/floorplan/pyr_tile.log,$$status,UTILIZATION,$${share:-unknown} of the tile's rows at the floorplan$(comma) 55% to 58.5% of the frozen outline,$${share:-unknown} of the tile's rows at the floorplan$(comma) 55% to 58.5% of the frozen outline)
 
 checks-channels:
 	@mkdir -p $(CHECKS_DIR)/floorplan
 	@test -n "$(TOP_DEF)" || { echo "CHANNELS FAIL no placed DEF of chancel_pyr"; exit 1; }
-	@-$(PYTHON) scripts/check_floorplan.py --level chancel_pyr --setup flow/chancel_pyr/setup.tcl \
-	  --def $(TOP_DEF) --build $(FLOORPLAN_BUILD) > $(CHECKS_DIR)/floorplan/chancel_pyr.log 2>&1
-	@widest=$$(grep -ho 'are [0-9.]* um apart' $(CHECKS_DIR)/floorplan/chancel_pyr.log | awk '$$2 > w {w = $$2} END {print w}'); \
-	$(call floorplan_item,$(CHECKS_DIR)/floorplan/chancel_pyr.log,top channels,CHANNELS,every channel between tiles within 12 um,widest channel between tiles $$widest um$(comma) limit 12 um)
+	@$(PYTHON) scripts/check_floorplan.py --level chancel_pyr --setup flow/chancel_pyr/setup.tcl \
+	  --def $(TOP_DEF) --build $(FLOORPLAN_BUILD) > $(CHECKS_DIR)/floorplan/chancel_pyr.log 2>&1; status=$$?; \
+	widest=$$(grep -ho 'are [0-9.]* um apart' $(CHECKS_DIR)/floorplan/chancel_pyr.log | awk '$$2 > w {w = $$2} END {print w}'); \
+	channels=$${widest:+widest channel between tiles $$widest um$(comma) limit 12 um}; \
+	$(call floorplan_verdict,$(CHECKS_DIR)/floorplan/chancel_pyr.log,$$status,CHANNELS,every channel between tiles within 12 um,$${channels:-every channel between tiles within 12 um})
 
-# the bad inputs: the top with one tile moved 3 um east, and the floorplan check's
-# own small tile at 59.5%, above the band of the planned 58% and under the old ceiling of 62%
-checks-floorplan-bad:
-	@test -n "$(TOP_DEF)" || { echo "BAD-INPUT FAIL no placed DEF of chancel_pyr to move a tile in"; exit 1; }
-	@mkdir -p $(CHECKS_DIR)/floorplan_bad
-	@$(PYTHON) tests/checks/move_tile.py $(TOP_DEF) $(CHECKS_DIR)/floorplan_bad/chancel_pyr.def
-	@if $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-channels \
-	    CHECKS_DIR=$(CHECKS_DIR)/floorplan_bad TOP_DEF=$(CHECKS_DIR)/floorplan_bad/chancel_pyr.def; then \
-	  echo "BAD-INPUT FAIL the channel check passed a 15 um channel"; exit 1; \
-	else echo "BAD-INPUT PASS the channel check failed a 15 um channel"; fi
+# the bad inputs: the top with one tile moved 3 um east, with a clk flop and a ring_clk flop trading
+# scan inputs, and with in_data[0] on the north edge; the floorplan check's own small tile at 59.5%,
+# above the band of the planned 58% and under the old ceiling of 62%, and with a chain cut from its
+# scan_out, against the same tile clean
+FLOORPLAN_CASES := tests/cases/floorplan
+
+# $(call floorplan_bad_tile,CASE,WHAT)
+define floorplan_bad_tile
 	@if $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-utilization \
-	    CHECKS_DIR=$(CHECKS_DIR)/floorplan_bad TILE_DEF=tests/cases/floorplan/tile_over_band/tile.def \
-	    TILE_FLOORPLAN_DEF=tests/cases/floorplan/tile_over_band/tile.def; then \
-	  echo "BAD-INPUT FAIL the utilization check passed a tile at 59.5%"; exit 1; \
-	else echo "BAD-INPUT PASS the utilization check failed a tile at 59.5%"; fi
+	    CHECKS_DIR=$(CHECKS_DIR)/floorplan_bad/$1 TILE_DEF=$(FLOORPLAN_CASES)/$1/tile.def \
+	    TILE_FLOORPLAN_DEF=$(FLOORPLAN_CASES)/$1/tile.def TILE_SETUP=$(FLOORPLAN_CASES)/$1/setup.tcl; then \
+	  echo "BAD-INPUT FAIL the tile's check passed $2"; exit 1; \
+	else echo "BAD-INPUT PASS the tile's check failed $2"; fi
+endef
+
+# $(call floorplan_bad_top,DEF,WHAT)
+define floorplan_bad_top
+	@if $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-channels \
+	    CHECKS_DIR=$(CHECKS_DIR)/floorplan_bad/$(basename $(notdir $1)) TOP_DEF=$1; then \
+	  echo "BAD-INPUT FAIL the top's check passed $2"; exit 1; \
+	else echo "BAD-INPUT PASS the top's check failed $2"; fi
+endef
+
+checks-floorplan-bad:
+	@test -n "$(TOP_DEF)" || { echo "BAD-INPUT FAIL no placed DEF of chancel_pyr to break"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/floorplan_bad
+	@$(PYTHON) tests/checks/move_tile.py $(TOP_DEF) $(CHECKS_DIR)/floorplan_bad/moved_tile.def
+	$(call floorplan_bad_top,$(CHECKS_DIR)/floorplan_bad/moved_tile.def,a 15 um channel)
+	@$(PYTHON) tests/checks/break_top.py $(TOP_DEF) $(CHECKS_DIR)/floorplan_bad/mixed_chain.def \
+	  --swap-scan 'u_input\.\S+' 'u_ring\.\S+'
+	$(call floorplan_bad_top,$(CHECKS_DIR)/floorplan_bad/mixed_chain.def,chains that mix clk and ring_clk flops)
+	@$(PYTHON) tests/checks/break_top.py $(TOP_DEF) $(CHECKS_DIR)/floorplan_bad/pin_north.def --move-pin 'in_data[0]'
+	$(call floorplan_bad_top,$(CHECKS_DIR)/floorplan_bad/pin_north.def,in_data[0] on the north edge)
+	@$(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-utilization \
+	    CHECKS_DIR=$(CHECKS_DIR)/floorplan_bad/tile_clean TILE_DEF=$(FLOORPLAN_CASES)/tile_clean/tile.def \
+	    TILE_FLOORPLAN_DEF=$(FLOORPLAN_CASES)/tile_clean/tile.def TILE_SETUP=$(FLOORPLAN_CASES)/tile_clean/setup.tcl || \
+	  { echo "BAD-INPUT FAIL the tile's check failed its clean tile"; exit 1; }
+	$(call floorplan_bad_tile,tile_over_band,a tile at 59.5%)
+	$(call floorplan_bad_tile,tile_chain_open,a chain cut from its scan_out)
 
 # the top's abstract against the notch of its DEF
 TECH_LEF ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
