@@ -29,11 +29,12 @@ whose README names the program that runs each step. Scratch output goes to
      - flat timing of the top with twelve tile netlists, at SS and FF, in functional and shift mode
      - no negative slack in either mode, and a core clock spread of at most 100 ps
    * - ``checks-utilization``
-     - starting utilization of the tile
-     - 55% to 58.5% of the row area of the outline frozen at release 1.0, the band of the planned 58%
+     - the floorplan and scan check of the tile's latest layout, with its starting utilization
+     - every item passes, the utilization within 55% to 58.5% of the row area of the outline frozen at
+       release 1.0, the band of the planned 58%
    * - ``checks-channels``
-     - channels between the tiles of the top
-     - the floorplan check finds no channel wider than 12 um
+     - the floorplan and scan check of the top's latest layout, with the channels between its tiles
+     - every item passes, no channel wider than 12 um
    * - ``checks-lef-notch``
      - the top's abstract against the notch
      - no shape of a layer below M8 lies in the notch, and the outline is on the OVERLAP layer
@@ -236,15 +237,23 @@ view only, which serves both corners with the SDC's 10% derate. The ``ring_clk``
 Capture in shift mode, the transition of ``scan_en`` between shift and capture at the functional clock,
 and chain 16 on ``ring_clk``, which passes no tile, are not timed as crossings.
 
-Utilization and channels
-------------------------
+Floorplan and scan
+------------------
 
-These two targets are measured by the floorplan check, which the layout flow already runs. The make
-targets run it on the tile with its floorplan DEF as the starting point, and on the top's placed DEF,
-and turn its items ``starting utilization`` and ``top channels`` into verdict lines. The tile passes at
-55% to 58.5% of the row area of its outline, frozen at release 1.0, which is the band that held the
-planned 58% before the outline froze (design review, finding U1). At the top, a gap between two facing tiles fails when it is wider than
-12 um and narrower than 36 um (wider gaps are not channels).
+``scripts/check_floorplan.py`` holds a placed level to its floorplan and scan targets: starting
+utilization, keep-outs, pin sides, macro orientation, channels, routing layers and scan chains. A chain
+must run from its ``scan_in`` to its ``scan_out`` through the expected tile chains, on one clock (chain
+16 on ``ring_clk`` alone), and must not end on a synchronizer stage, and every scan flop must be on a
+chain. ``checks-utilization`` runs it on the tile's latest layout, with its floorplan DEF as the
+starting point, and ``checks-channels`` on the top's latest layout. Each target fails when any item
+fails or the script exits with an error, and lists the failed items. ``make signoff`` runs both in
+its ``checks`` step on the final layouts, and CI runs the check on the tile's placed DEF
+(``pyr_tile-check``) and on its own small cases (``check-floorplan-test``).
+
+The tile passes at 55% to 58.5% of the row area of its outline, frozen at release 1.0, which is the
+band that held the planned 58% before the outline froze (design review, finding U1). At the top, a
+gap between two facing tiles fails when it is wider than 12 um and narrower than 36 um (wider gaps
+are not channels).
 
 What the check cannot see: the floorplan check prints the widest channel only when a channel fails.
 
@@ -295,12 +304,16 @@ Bad inputs
      - two scan tiles whose top passes in shift mode, then with the chain link between the tiles
        through 120 ``HB4xp67`` delay cells (``tests/checks/flat/slow_scan.py``)
      - pass; scan-in setup slack -2,742.4 ps at SS
-   * - channels
-     - the top's DEF with ``g_tile[1]`` moved 3 um east (``tests/checks/move_tile.py``)
-     - channel of 14.988 um
-   * - utilization
-     - the floorplan check's own small tile case ``tile_flop_unchained``
-     - 64.2%
+   * - floorplan and scan, top
+     - the top's DEF with ``g_tile[1]`` moved 3 um east (``tests/checks/move_tile.py``), with an
+       ``u_input`` flop and an ``u_ring`` flop trading scan inputs, and with ``in_data[0]`` on the
+       north edge (``tests/checks/break_top.py``)
+     - a channel of about 15 um; two chains that mix ``clk`` and ``ring_clk`` and end at each
+       other's ``scan_out``; ``in_data[0]`` not on the south edge
+   * - floorplan and scan, tile
+     - the floorplan check's own small tile cases ``tile_over_band`` and ``tile_chain_open``, each with
+       its own settings, against ``tile_clean``, which must pass
+     - 59.5%; chain 1 ends at nothing
    * - abstract notch
      - an excerpt of the top's abstract as written before the notch was cut, with its header, seven
        pins and every obstruction (``tests/checks/chancel_pyr_bloated.lef``, cut by
@@ -323,8 +336,8 @@ Make variables
      - ``final.spef`` of each level where it exists
    * - ``TILE_LAYOUT``, ``TOP_LAYOUT``
      - the latest DEF of each level, else the synthesized netlist, for the SLVT share
-   * - ``TILE_DEF``, ``TOP_DEF``, ``TILE_FLOORPLAN_DEF``
-     - the latest DEF of each level and the tile's floorplan DEF
+   * - ``TILE_DEF``, ``TOP_DEF``, ``TILE_FLOORPLAN_DEF``, ``TILE_SETUP``
+     - the latest DEF of each level, the tile's floorplan DEF and its settings
    * - ``TOP_LEF``, ``TECH_LEF``
      - the top's abstract in ``final``, and the kit's technology LEF
    * - ``TIMING_PROGRAM``, ``TIMING_CLOCKS``
