@@ -105,79 +105,49 @@ module pyr_input
     end
   end
 
-  // how far each tile runs ahead: the frames it has sent in full, against the fewest of any tile;
-  // a tile that has all F = 8 frames wraps its next frame to 0 and counts as 8. beats counts a
-  // tile's beats of its open frame, up to three.
+  // lead counts the frames a tile has sent beyond the fewest that any tile has sent, and beats a
+  // tile's beats of its open frame, up to three
+  logic [1:0] lead [TILES];
   logic [1:0] beats [TILES];
-  logic [3:0] sent [TILES];
-  logic [3:0] fewest;
-  logic [TILES-1:0] ahead;
-  logic [TILES-1:0] far_ahead;
+  logic [TILES-1:0] lowest;
   logic tile_ahead;
   logic tile_far_ahead;
   logic [1:0] tile_beats;
+  logic lone_lowest;
+  logic lowest_done;
   logic extra_used;
-  logic [3:0] extra_frame;
-  logic extra_taken;
   logic run_ahead;
   logic park;
-
-  always_comb begin
-    for (int t = 0; t < TILES; t++) begin
-      sent[t] = {finished[t] && next_frame[t] == 3'd0, next_frame[t]};
-    end
-    fewest = fewest_sent(sent);
-    for (int t = 0; t < TILES; t++) begin
-      ahead[t] = sent[t] != fewest;
-      far_ahead[t] = sent[t] > fewest + 4'd1;
-    end
-  end
-
-  // the least of the twelve counts, as a tree
-  function automatic logic [3:0] fewest_sent(input logic [3:0] counts [TILES]);
-    logic [3:0] pairs [6];
-    logic [3:0] triples [2];
-    for (int p = 0; p < 6; p++) begin
-      pairs[p] = counts[2 * p] < counts[2 * p + 1] ? counts[2 * p] : counts[2 * p + 1];
-    end
-    for (int p = 0; p < 2; p++) begin
-      triples[p] = pairs[3 * p] < pairs[3 * p + 1] ? pairs[3 * p] : pairs[3 * p + 1];
-      triples[p] = triples[p] < pairs[3 * p + 2] ? triples[p] : pairs[3 * p + 2];
-    end
-    return triples[0] < triples[1] ? triples[0] : triples[1];
-  endfunction
 
   always_comb begin
     tile_ahead = 1'b0;
     tile_far_ahead = 1'b0;
     tile_beats = 2'd0;
     for (int t = 0; t < TILES; t++) begin
+      lowest[t] = lead[t] == 2'd0;
       if (tile == 4'(t)) begin
-        tile_ahead = ahead[t];
-        tile_far_ahead = far_ahead[t];
+        tile_ahead = lead[t] != 2'd0;
+        tile_far_ahead = lead[t][1];
         tile_beats = beats[t];
       end
     end
   end
 
+  // the tile is the last one at the fewest frames, so its last beat moves every lead down
+  assign lone_lowest = lowest == TILES'(1) << tile;
+  assign lowest_done = accept && last && lone_lowest;
+
   // until every tile has sent frame f, a tile may send two beats of frame f + 1 and none of a later
   // frame, and one tile a third beat of frame f + 1; that beat is marked to wait beside the queue,
   // so that it blocks no beat behind it
-  assign extra_taken = extra_used && extra_frame == fewest;
   assign park = !first && tile_ahead && tile_beats == 2'd2;
-  assign run_ahead = first ? tile_far_ahead : tile_ahead && (tile_beats == 2'd3 || (park && extra_taken));
+  assign run_ahead = first ? tile_far_ahead : tile_ahead && (tile_beats == 2'd3 || (park && extra_used));
 
   always_ff @(posedge clk) begin
-    if (!rst_n || begin_superblock) begin
+    if (!rst_n || begin_superblock || lowest_done) begin
       extra_used <= 1'b0;
     end else if (accept && park) begin
       extra_used <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept && park) begin
-      extra_frame <= fewest;
     end
   end
 
@@ -228,6 +198,7 @@ module pyr_input
       finished <= '0;
       for (int t = 0; t < TILES; t++) begin
         next_frame[t] <= 3'd0;
+        lead[t] <= 2'd0;
         beats[t] <= 2'd0;
       end
     end else if (begin_superblock) begin
@@ -235,14 +206,22 @@ module pyr_input
       finished <= TILES'(last && frames == 3'd0);
       for (int t = 0; t < TILES; t++) begin
         next_frame[t] <= 3'd0;
+        lead[t] <= 2'd0;
         beats[t] <= 2'd0;
       end
       next_frame[0] <= 3'(last);
+      lead[0] <= 2'(last);
       beats[0] <= last ? 2'd0 : 2'd1;
     end else if (accept) begin
       for (int t = 0; t < TILES; t++) begin
+        if (lowest_done && tile != 4'(t)) begin
+          lead[t] <= lead[t] - 2'd1;
+        end
         if (tile == 4'(t)) begin
           open[t] <= !last;
+          if (last && !lowest_done) begin
+            lead[t] <= lead[t] + 2'd1;
+          end
           if (last) begin
             beats[t] <= 2'd0;
           end else if (first) begin
