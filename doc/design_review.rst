@@ -102,8 +102,8 @@ named by their ``+test`` argument.
      - With the output overlapping the next super-block, frame 0's level-0 blend waited for the output,
        and the interval from frame 0 to frame 1 came to about 2,078 cycles, leaving 22 for stalls.
      - serious
-     - ``in_ready`` stays low from the last beats of a super-block until the output unit has read the
-       last result word, so no frame interval contains output time; the tail is reported on its own.
+     - ``in_ready`` stays low from the last beats of a super-block until its last output beat has been
+       taken, so no frame interval contains output time; the tail is reported on its own.
      - ``workload`` and ``backtoback`` (``frame_cycles``, ``superblock_tail_cycles``); ``backpressure``
    * - S4
      - The two-entry skid buffer counted two cycles of further issue but not the requests already in

@@ -375,8 +375,9 @@ Test
 Scan is full. Every flop with a scan twin is a scan flop, and the two-flop synchronizers, which
 keep their asynchronous clear, are on no chain. ``scan_en`` at 1 shifts the chains and enables every
 clock gate. ``test_mode`` at 1 drives both resets straight from their pins past the synchronizers.
-Both pins must be 0 in functional use. In shift mode the tester pulses ``clk`` and ``ring_clk`` from
-pins of their own at 100 MHz and holds both resets inactive.
+In test mode a reset must span two edges of its clock. Both pins must be 0 in functional use. In
+shift mode the tester pulses ``clk`` and ``ring_clk`` from pins of their own at 100 MHz and holds both
+resets inactive.
 
 Chain k (0 to 15) runs from ``scan_in[k]`` through the tile chains 3k, 3k + 1 and 3k + 2 (tile chain
 c is chain c mod 4 of tile c div 4) and then through its share of the top's ``clk`` flops to

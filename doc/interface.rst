@@ -168,23 +168,28 @@ Stream order
 ~~~~~~~~~~~~
 
 Within a tile, beats arrive in stream order, and a tile's frames arrive in order. Across tiles the order
-is free and every order is decoded correctly, but the stated throughput holds only for the following
-order: beats leave the fabric in order of the index of the first block they carry, and tiles in index
-order where that index is equal. Every tile then advances at one block per 16 / ``LANES`` cycles. A
-super-block starts with tile 0's ``first`` beat of frame 0.
+is free within one bound. Until every tile has sent the last beat of frame f, a tile may send at most
+two beats of frame f + 1 and none of a later frame, and one tile may send a third beat of frame f + 1.
+Every order within the bound is decoded correctly, but the stated throughput holds only for the
+following order: beats leave the fabric in order of the block that holds their first payload bit, and
+tiles in index order where that block is equal. Every tile then advances at one block per
+16 / ``LANES`` cycles. A super-block starts with tile 0's ``first`` beat of frame 0.
 
 Frame count and stream errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The number of frames F of a super-block is taken from the ``FRAMES`` register when its first beat is
-accepted. The input unit keeps, for every tile, whether a frame is open (between its ``first`` and
-``last`` beats) and the index of that tile's next frame. A beat is a stream error when:
+The number of frames F of a super-block is taken from the core's copy of ``FRAMES`` when its first
+beat is accepted. The input unit keeps, for every tile, whether a frame is open (between its ``first``
+and ``last`` beats) and the index of that tile's next frame. A beat is a stream error when:
 
 - ``tile`` is 12 or more;
 - ``first`` is clear and the tile has no open frame;
 - ``first`` is set and the tile has an open frame;
 - ``first`` is set and ``start`` does not equal (the tile's next frame is frame 0);
-- ``first`` is set and the tile has already received all F frames of the super-block in progress.
+- ``first`` is set and the tile has already received all F frames of the super-block in progress;
+- the beat goes beyond the bound of Stream order, where frame f is the earliest frame of which some
+  tile has not sent the last beat: a beat of a frame after f + 1, a fourth beat of frame f + 1, or a
+  third beat of frame f + 1 once another tile has sent one.
 
 Between super-blocks, once every tile has received its F frames, the input unit waits for the next
 super-block's first beat. A beat that is not tile 0's ``first`` beat with ``start`` set is then a stream
@@ -198,9 +203,10 @@ The same discarding follows a core reset.
 
 ``in_ready`` is low while the core is in reset, while it has no configuration copy, while the input
 queue is full, and from the moment the last beats of a super-block's last frame have been accepted
-for all twelve tiles until the output unit has read the last word of that super-block's result. A beat
-for a tile whose two-beat window is full waits at the head of the input queue, and the beats behind it
-wait with it.
+for all twelve tiles until the last output beat of that super-block has been taken. A beat for a tile
+whose two-beat window is full waits at the head of the input queue, and the beats behind it wait with
+it. The one third beat of frame f + 1 that the bound allows waits beside the queue instead, so the
+beats behind it pass.
 
 Arithmetic
 ----------
@@ -275,7 +281,10 @@ from 12 bits.
 
 ``irq`` is the OR of two flags. ``done`` is set when the last output beat of a super-block is taken.
 ``error`` is set by a stream error. Both are cleared when the first beat of the next super-block is
-accepted, and by a core reset.
+accepted, and by a core reset. Each flag changes at the ``clk`` edge after its event. The exception is
+a beat taken in the cycle in which a stream error is found. It is checked, and acts on the flags, only
+once the abandoned super-block has been cleared, 11 to 16 cycles after it was taken and one cycle
+later for every stall cycle in that time.
 
 Register ring
 -------------
@@ -301,7 +310,9 @@ The ring carries 16-bit words. A packet is two words: a header and a data word.
 A write or a read whose ``node`` is 0x11 is taken off the ring. A write updates the register and is
 not forwarded. A read is forwarded as a read response (``op`` 2, the same node and address) whose data
 word is the register's value. Every other packet is forwarded unchanged. Packets leave in the order
-they arrive. The node forwards one word a ``ring_clk`` cycle while the downstream node is ready.
+they arrive. The node forwards one word a ``ring_clk`` cycle while the downstream node is ready. A
+packet's two words can be apart, at the input and at the output, and a header can leave before its
+data word has arrived.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +331,7 @@ they arrive. The node forwards one word a ``ring_clk`` cycle while the downstrea
      - ``FRAMES``
      - 2:0
      - 3
-     - frames a super-block, minus one
+     - frames a super-block, minus one; 0 gives one frame, collapsed unmerged
    * - 0x02
      - ``COMMIT``
      - 0, read only
@@ -348,8 +359,8 @@ they arrive. The node forwards one word a ``ring_clk`` cycle while the downstrea
      - at address 0x40 + 16k + i
 
 Unused addresses read 0 and ignore writes, and so do bits above a register's field.
-``STATUS.done`` and ``STATUS.error`` are the ``irq`` flags passed through a synchronizer, so they follow
-the flags within three ``ring_clk`` cycles.
+``STATUS`` bits 0, 1 and 3 come from the core through a synchronizer, so they follow the core within
+three ``ring_clk`` cycles, also after a ring reset alone.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
@@ -357,9 +368,10 @@ Configuration copy
 The core works on its own copy of ``FRAMES``, ``GAIN``, ``SHIFT`` and ``WEIGHT``. A copy is made when it
 is requested, by a write to ``COMMIT`` or by the core after a core reset, and is taken by the core only
 between super-blocks. A super-block keeps the configuration it started with. From the request until
-the copy is complete, a write to a configuration register or to ``COMMIT`` is held at the ring input
-(``ring_in_ready`` low) and is carried out afterwards. Reads and packets for other nodes pass only up
-to such a held write, since the ring keeps its order.
+the copy is complete, a write to a configuration register or to ``COMMIT`` is taken into the node and
+waits there, with ``ring_in_ready`` low for the words behind it, until the copy is complete, and is
+then carried out. Other writes are not held. Reads and packets for other nodes pass only up to such a
+held write, since the ring keeps its order.
 
 Resets
 ------
@@ -373,9 +385,9 @@ no output. The ring and its registers keep their values. After the reset ends, t
 of the configuration and keeps ``in_ready`` low until it has it. It then discards beats until a
 super-block starts, as after a stream error.
 
-A ring reset alone returns the ring registers to their reset values and drops a packet that was partly
-received or partly sent. A super-block in progress runs to the end on the core's copy. A ring reset
-that begins while a copy is in progress leaves the core's copy undefined until the next commit.
+A ring reset alone returns the ring registers to their reset values and drops every packet that the
+node holds. A super-block in progress runs to the end on the core's copy. A ring reset that begins
+while a copy is in progress leaves the core's copy undefined until the next commit.
 
 Where requests meet
 -------------------
@@ -392,9 +404,11 @@ Where requests meet
    * - output reads against decode writes
      - never the same word; their order is free
    * - output reads of a result against the next super-block's accumulator writes
-     - the next super-block's first beat is not accepted until the last result word has been read
+     - the next super-block's first beat is not accepted until the last output beat of the one before
+       has been taken
    * - a beat for a tile whose window is full
-     - waits at the head of the input queue, with every beat behind it
+     - waits at the head of the input queue, with every beat behind it, or beside the queue if it is
+       the third beat of frame f + 1 that Stream order allows
    * - a header that names no tile
      - dropped as a stream error
    * - a ring write during a super-block
@@ -403,6 +417,9 @@ Where requests meet
      - held until the copy is complete, then carried out
    * - a commit while a super-block runs
      - the copy is taken after the super-block's collapse, before the next super-block's first beat
+   * - a commit that meets a super-block's first beat between super-blocks
+     - that super-block runs wholly on the old or wholly on the new configuration, and the next one on
+       the new
 
 Throughput
 ----------

@@ -26,7 +26,8 @@ Units
    * - input unit
      - top
      - registers ``in_data``, checks the header, queues the beat and passes it to its tile over the
-       input broadcast when the tile has a credit
+       input broadcast when the tile has a credit; the one third beat of a tile's next frame that the
+       stream order allows waits in a park beside the queue
    * - broadcast root
      - top
      - one register stage feeding every tile: command, frame gain, the level's table and shift, halo
@@ -132,9 +133,10 @@ reached the tiles, two edges after it is issued, since the broadcast register li
      - L2 with the halo into A2, then G3 into A3
 
 After frame F - 1 the collapse runs: a halo pass on A3, then ``RECON`` 2, 1 and 0. The output unit then
-streams A0. The input unit holds ``in_ready`` low from the last beats of the super-block until the output
-unit has read the last word of A0, so the next super-block never writes an accumulator word that is
-still to be read, and no frame interval contains output time.
+streams A0. The input unit holds ``in_ready`` low from the last beats of the super-block until its last
+output beat has been taken, so the next super-block never writes an accumulator word that is still to
+be read, its first beat never clears ``done`` before that beat sets it, and no frame interval contains
+output time.
 
 Tile ports
 ----------
