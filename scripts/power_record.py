@@ -59,7 +59,7 @@ NAME_KINDS = [
     ("clock tree", re.compile(r"^(clkbuf|clkinv|clk_macro_buffer|tile_clock_delay)")),
     ("scan_en tree", re.compile(r"^scan_en_tree")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
-    ("slew, load and fanout", re.compile(r"^(load_slew|max_length|max_cap|fanout)")),
+    ("slew, load and fanout", re.compile(r"^(load_slew|max_length|max_cap|fanout|wire\d)")),
     ("rebuffering", re.compile(r"^(rebuffer|split)")),
     ("rebuilt logic", re.compile(r"^remap")),
     ("synthesis names", re.compile(r"^_\d+_$|[.$]")),
@@ -391,7 +391,7 @@ UNIT_NAMES = [
     ("scan enable tree", re.compile(r"^scan_en_tree")),
     ("resets and test", re.compile(r"^(u_core_reset\.|logic_rst_n\b)")),
 ]
-NO_MODULE = re.compile(r"^(_\d+_|rebuffer\d+|split\d+|load_slew\d+|max_length\d+|max_cap\d+|fanout\d+|"
+NO_MODULE = re.compile(r"^(_\d+_|rebuffer\d+|split\d+|load_slew\d+|max_length\d+|max_cap\d+|fanout\d+|wire\d+|"
                        r"input\d+|output\d+|remap\d+|hold\d+|clockgate\$_\d+)$")
 TILE_PIN_UNITS = {
     "stall": "stall and broadcast", "rsp_valid": "return queues", "rsp_data": "return queues",
@@ -1003,7 +1003,7 @@ def main():
     lines += ["Cells by origin", "---------------", ""]
     lines.append(
         "A cell's origin is the first stage whose DEF holds its name, and its kind comes from the name "
-        "(``rebuffer*``, ``load_slew*`` and ``max_length*``, ``input*`` and ``output*``, ``remap*``, ``hold*``). "
+        "(``rebuffer*``, ``load_slew*``, ``max_length*`` and ``wire*``, ``input*`` and ``output*``, ``remap*``, ``hold*``). "
         "The floorplan's DEF holds the synthesized netlist. Each column counts the cells of that stage's DEF, "
         "and the last rows count the cells that the stage removed and those whose cell changed, the scan swap "
         "and sizing included.")
