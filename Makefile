@@ -12,6 +12,7 @@ $(shell if [ -L $(BUILD) ] && [ ! -d $(BUILD) ]; then mkdir -p "$$(readlink $(BU
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
+-include tb/input.mk
 -include tb/probe.mk
 -include model/murphi/model.mk
 
@@ -152,7 +153,7 @@ early: $(addprefix early-,$(LEVELS))
 # continuous integration: every step runs, and any failure fails the whole
 # The source checks of both levels run beside the layout steps, since they take longest.
 CI_BACKGROUND := signoff-pyr_tile signoff-chancel_pyr
-CI_STEPS := model-test bench-input bench-input-bad synth pyr_tile-place eq-place early-pyr_tile early-chancel_pyr pyr_tile-check \
+CI_STEPS := model-test bench-run_ahead bench-input bench-input-bad synth pyr_tile-place eq-place early-pyr_tile early-chancel_pyr pyr_tile-check \
   check-floorplan-test
 
 # the reference model's own tests, and every case against the model
@@ -185,7 +186,7 @@ ci:
 # Each step runs even when an earlier one failed, so that one run lists every miss; the times and
 # verdicts go to build/signoff-steps.txt.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := synth eq-synth handoff eq-place-eco model sim4 bench-input bench-input-bad probe probe-bad checks checks-bad \
+SIGNOFF_STEPS := synth eq-synth handoff eq-place-eco model sim4 bench-run_ahead bench-input bench-input-bad probe probe-bad checks checks-bad \
   signoff-whole-pyr_tile signoff-whole-chancel_pyr
 SIGNOFF_CHECKS_DIR := $(abspath $(BUILD))/checks
 SIGNOFF_BENCH_DIR := $(abspath $(BUILD))/bench

@@ -14,7 +14,7 @@ BENCH_CHECKS ?= tb/stall_checks.sv
 
 BENCH_PERIOD_NS ?= 0.943
 BENCH_RUNS ?= workload extremes tile_order identity backtoback conflicts backpressure \
-              core_reset ring_reset ring_write malformed interleave run_ahead
+              core_reset ring_reset ring_write malformed interleave
 
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
@@ -70,36 +70,6 @@ bench-tile: $(TILE_BENCH_BIN)
 	printf '%-14s %6.2f s  %s\n' tile $$(echo "$$end - $$start" | bc) "$$last"; \
 	test "$$last" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/logs/tile.log
 
-# input bench: pyr_input alone, fed random super-blocks that run ahead up to the bound of the stream
-# order and beyond it, and other stream errors
-INPUT_BENCH_TOP ?= pyr_input_tb
-INPUT_BENCH_RTL ?= rtl/pyr_pkg.sv rtl/lib/pyr_icg.sv rtl/top/pyr_load_reg.sv rtl/top/pyr_queue.sv \
-                   rtl/top/pyr_input.sv
-INPUT_BENCH_SOURCES ?= $(INPUT_BENCH_RTL) tb/models/asap7_icg.sv tb/pyr_input_tb.sv
-INPUT_BENCH_SEEDS ?= 1 2 3 4
-INPUT_BENCH_BIN := $(BENCH_DIR)/input/obj/V$(INPUT_BENCH_TOP)
-
-.PHONY: bench-input bench-input-bad
-
-$(INPUT_BENCH_BIN): $(INPUT_BENCH_SOURCES)
-	mkdir -p $(BENCH_DIR)/input
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --top-module $(INPUT_BENCH_TOP) -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/input/obj $(INPUT_BENCH_SOURCES) \
-	  > $(BENCH_DIR)/input/build.log 2>&1 || (tail -40 $(BENCH_DIR)/input/build.log; false)
-
-bench-input: $(INPUT_BENCH_BIN)
-	@mkdir -p $(BENCH_DIR)/logs
-	@failed=0; for seed in $(INPUT_BENCH_SEEDS); do \
-	  log=$(BENCH_DIR)/logs/input-$$seed.log; \
-	  start=$$(date +%s.%N); \
-	  $(INPUT_BENCH_BIN) +seed=$$seed $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	  end=$$(date +%s.%N); \
-	  last=$$(grep -v '^- ' $$log | tail -1); \
-	  printf '%-14s %6.2f s  %s\n' input-$$seed $$(echo "$$end - $$start" | bc) "$$last"; \
-	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then failed=$$((failed + 1)); fi; \
-	done; \
-	test $$failed -eq 0
-
 # bad inputs of the stall assertions: each patch in tests/checks breaks one rule in a copy of the
 # RTL, and the conflicts run must then end in a BENCH FAIL of the check paired with it
 BENCH_BAD := stall_decision_late=stall-decision stall_flag_no_conflict=stall-flag \
@@ -154,15 +124,3 @@ bench-bad:
 	done; \
 	echo "$$(( $(words $(bench_bad_patches) $(tile_bad_patches)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
-
-# bad input of the input bench: the RTL that takes a second tile's third beat of the next frame
-bench-input-bad:
-	@rm -rf $(BENCH_DIR)/input_bad && mkdir -p $(BENCH_DIR)/input_bad
-	@cp -r rtl $(BENCH_DIR)/input_bad/
-	@patch -s -d $(BENCH_DIR)/input_bad -p1 < tests/checks/input_second_third_beat.patch
-	@$(MAKE) -s -f tb/bench.mk bench-input BENCH_DIR=$(BENCH_DIR)/input_bad INPUT_BENCH_SEEDS=1 \
-	  INPUT_BENCH_RTL="$(subst rtl/,$(BENCH_DIR)/input_bad/rtl/,$(INPUT_BENCH_RTL))" > $(BENCH_DIR)/input_bad/run.log 2>&1; \
-	status=$$?; grep -h 'BENCH FAIL' $(BENCH_DIR)/input_bad/logs/input-1.log | head -1; \
-	if [ $$status -ne 0 ] && grep -q 'BENCH FAIL' $(BENCH_DIR)/input_bad/logs/input-1.log; then \
-	  echo "BAD-INPUT PASS the input bench failed the RTL that takes a second tile's third beat"; \
-	else echo "BAD-INPUT FAIL the input bench passed the RTL that takes a second tile's third beat"; exit 1; fi
